@@ -52,6 +52,12 @@ module nto_fifo_flush_core (
       // until the core end can take beats again.
       flush_next = ~rst_n;
     end
+    // An ask without an acknowledgement flushes from every state, as the branches above already give.
+    // Said once more on its own, it gives the handshake a known state after reset, while the net end asks.
+    if (net_reset_seen && !net_ack_seen) begin
+      flush_next = 1'b1;
+      run_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin

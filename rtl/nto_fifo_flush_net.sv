@@ -47,6 +47,15 @@ module nto_fifo_flush_net (
     end else begin
       reset_next = 1'b1;
     end
+    // While its own reset lasts the net end asks, and it answers a flush only once that reset has
+    // ended. The core end then starts a fresh flush for it from any state, and a stale acknowledgement
+    // can't end that flush, since the core end leaves its releasing state for a flush only when it sees
+    // the ask without the acknowledgement. This also gives the handshake a known state after reset.
+    if (!rst_n) begin
+      reset_next = 1'b1;
+      ack_next = 1'b0;
+      run_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin

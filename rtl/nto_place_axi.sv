@@ -190,6 +190,14 @@ module nto_place_axi #(
     if (w_load) begin
       wdata_q <= word_head[288:33];
       wstrb_q <= word_head[32:1];
+    end
+  end
+
+  // WLAST is reset, so that no port reads unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wlast_q <= 1'b0;
+    end else if (w_load) begin
       wlast_q <= word_head[0];
     end
   end

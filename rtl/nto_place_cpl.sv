@@ -114,6 +114,14 @@ module nto_place_cpl #(
     if (load) begin
       data_q <= next_q[152:25];
       conn_q <= next_q[24:17];
+    end
+  end
+
+  // The status is reset, so that no port reads unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_q <= 4'd0;
+    end else if (load) begin
       status_q <= status;
     end
   end

@@ -225,8 +225,17 @@ module nto_tx_fifo (
 
   always_ff @(posedge net_clk) begin
     if (take) begin
-      out_side_q <= fetch_side_q;
+      out_side_q[14:1] <= fetch_side_q[14:1];
       out_data_q <= fetch_data;
+    end
+  end
+
+  // The last flag is reset, so that no port reads unknown after reset
+  always_ff @(posedge net_clk) begin
+    if (!net_rst_n) begin
+      out_side_q[0] <= 1'b0;
+    end else if (take) begin
+      out_side_q[0] <= fetch_side_q[0];
     end
   end
 
