@@ -80,11 +80,17 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha
 place: $(FLOW_BUILD)/place_checks.ok
 
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha FORCE
-	$(call content_stamp,$(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl,$(ORFS))
+	$(call content_stamp,$(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/place_repair.tcl,$(ORFS))
 
+# The stock stages place and legalize; flow/place_repair.tcl then repairs setup on the legal placement
+# on a copy that becomes 3_place.odb.
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.sha
 	rm -f $@
+	rm -f $(RESULTS)/3_6_place_repair.odb
 	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair > /dev/null
+	grep -E "^Placement repair" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/3_6_place_repair.log
+	cp $(RESULTS)/3_6_place_repair.odb $@
 	STAGE_ODB=$@ STAGE_DEF=$(RESULTS)/3_place.def $(PNR_RUN) flow/write_def.tcl
 
 $(FLOW_BUILD)/checks.sha: FORCE

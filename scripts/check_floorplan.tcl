@@ -184,15 +184,18 @@ foreach supply {VDD VSS} {
 
 # Scan chains, traced from scan_in to scan_out
 # Each chain runs through buffers, its scan flops (with a lockup latch at each change of clock tree) and
-# an AND with scan_mode to scan_out. Buffers that repair puts on the way are followed.
+# an AND with scan_mode to scan_out. Buffers and pairs of inverters that repair puts on the way are
+# followed; a pin behind an odd number of inverters is no link of the chain.
 proc next_on_chain {net lockup_cell} {
   set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  set nets [list $net 0]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set further {}
-    foreach net $nets {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+    foreach {net inverted} $nets {
+      if {!$inverted} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -200,12 +203,14 @@ proc next_on_chain {net lockup_cell} {
         set cell [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {([string match SDF* $cell] && $pin eq "SI") || ($cell eq $lockup_cell && $pin eq "D")} {
-          lappend found $iterm
+          if {!$inverted} { lappend found $iterm }
         } elseif {[string match AND2* $cell]} {
           set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
-          if {$other ne "NULL" && [$other getName] eq "scan_mode"} { lappend found $iterm }
+          if {!$inverted && $other ne "NULL" && [$other getName] eq "scan_mode"} { lappend found $iterm }
         } elseif {[regexp {^(BUF|HB)} $cell]} {
-          lappend further [[$inst findITerm Y] getNet]
+          lappend further [[$inst findITerm Y] getNet] $inverted
+        } elseif {[regexp {^INV} $cell]} {
+          lappend further [[$inst findITerm Y] getNet] [expr {!$inverted}]
         }
       }
     }
