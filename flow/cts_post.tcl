@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend leaves [clock_source_of $net] [list $x $y $net]
 }
+set db [ord::get_db]
+set macro_buffers 0
+# Farthest a macro clock pin may lie from the register whose leaf it joins, in microns
+set ::macro_clock_reach 20.0
 foreach item $::macro_clock_pins {
   lassign $item iterm root
   set box [$iterm getBBox]
@@ -44,10 +48,41 @@ foreach item $::macro_clock_pins {
       set best $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set microns [expr {$best / double([$block getDbUnitsPerMicron])}]
+  if {$microns <= $::macro_clock_reach} {
+    $iterm connect $nearest
+    puts [format "Clock tree: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$nearest getName] $microns]
+    continue
+  }
+  # A pin far from every register of its clock gets a leaf buffer of its own beside it, fed from the net
+  # that feeds the nearest register's leaf buffer. Hung on that leaf net, it would drag the leaf's slew
+  # and arrive late after a long tail.
+  set feed NULL
+  foreach leaf_iterm [$nearest getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set input [[$leaf_iterm getInst] findITerm A]
+      if {$input ne "NULL"} { set feed [$input getNet] }
+    }
+  }
+  if {$feed eq "NULL"} {
+    error "Clock tree: no buffer drives [$nearest getName], the leaf nearest to [[$iterm getInst] getName]"
+  }
+  # The pins lie on the macro's west edge; the buffer starts 3 um west of the pin and is legalized with
+  # the repair's cells.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] macro_clock_buf_$macro_buffers]
+  $buffer setLocation [expr {$pin_x - 3 * [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block macro_clock_net_$macro_buffers]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  incr macro_buffers
+  puts [format "Clock tree: %s/%s on its own buffer from %s, %.1f um from the nearest register" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] $microns]
 }
+global_connect
 
 # Divider onto the root, and the cfg_clk tree built again behind it
 # The new cfg_clk tree is balanced against the core_clk leaves, so that core-to-cfg paths see no offset.
