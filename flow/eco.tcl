@@ -37,21 +37,52 @@ if {$signoff_spefs ne "" && [file exists $signoff_spefs/SS.spef] && [file exists
 }
 report_slack before
 
-# Repair only where the routed design misses
-if {[slack_ps max] >= 0 && [slack_ps min] >= 0} {
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Port buffers
+# Every input port drives one buffer alone. The flow's port buffering leaves out inputs under case
+# analysis, such as scan_clk in func, and setup repair may take a port buffer out again, so the routed
+# database is searched and a buffer goes in where one is missing.
+proc unbuffered_inputs {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    lappend found [list [$bterm getName] $net]
+  }
+  return $found
+}
+set missing [unbuffered_inputs $block]
+puts "ECO: [llength $missing] inputs without a port buffer"
+
+# Repair only where the routed design misses, and route again what the port buffers or the repair changed
+if {[slack_ps max] >= 0 && [slack_ps min] >= 0 && ![llength $missing]} {
   puts "ECO: nothing to repair"
 } else {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
 
   # Only the ends that miss get hold cells here. The flow's margin was for the estimates, and the
-  # parasitics are now the extracted ones.
+  # parasitics are now the extracted ones. Repair keeps the new port buffers.
   set ::env(HOLD_SLACK_MARGIN) 0
+  set ::env(SKIP_BUFFER_REMOVAL) 1
   remove_fillers
   global_route -start_incremental
-  repair_timing_helper
+  foreach item $missing {
+    lassign $item port net
+    regsub -all {[^A-Za-z0-9_]} $port _ name
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    puts "ECO: port buffer on $port"
+  }
+  if {[slack_ps max] < 0 || [slack_ps min] < 0} {
+    repair_timing_helper
+  }
   detailed_placement
 
   # Wires of every net at a new, resized or moved cell go, so that the router lays them again
@@ -79,6 +110,9 @@ if {[slack_ps max] >= 0 && [slack_ps min] >= 0} {
 
   extract_for_timing $::env(RESULTS_DIR)/5_4_eco_after.spef
   report_slack after
+}
+if {[llength [unbuffered_inputs $block]]} {
+  error "ECO: inputs without a port buffer remain: [lmap item [unbuffered_inputs $block] {lindex $item 0}]"
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb
