@@ -16,6 +16,10 @@ CHAIN_DEF = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.def 4_cts.def
 SCAN_CHAINS = $(FLOW_BUILD)/reports/asap7/$(TOP)/base/scan_chains.rpt
 
 NO_TREE = { echo "No layout with a clock tree in $(RESULTS)"; exit 1; }
+# The sign-off run's parasitics of a corner, where that run is newer than the layout, so that the reports
+# time the same wires as sign-off; else each report extracts the routing itself.
+SIGNOFF_SPEF_DIR = build/signoff/$(TOP)/parasitics
+signoff_spef = spef=$(SIGNOFF_SPEF_DIR)/$(1).spef; test -f $$spef -a $$spef -nt $(TREE_DEF) || spef=
 
 .PHONY: clock-report hold-report scan-sim reset-xcheck
 .PHONY: report-cases clock-report-case hold-report-case scan-sim-case reset-xcheck-case
@@ -32,7 +36,8 @@ $(REPORTS)/clocks/%.rpt: $$(TREE_DEF) $$(FUNC_SDC) scripts/report_clocks.tcl
 	@test -n "$(TREE_DEF)" || $(NO_TREE)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) REPORT_CORNER=$* \
+	$(call signoff_spef,$*); \
+	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) REPORT_CORNER=$* REPORT_SPEF=$$spef \
 	  REPORT_SDC=$(FUNC_SDC) REPORT_TABLE=$@ \
 	  $(REPORT_RUN) scripts/report_clocks.tcl > $(@:.rpt=.log) 2>&1 || grep -q MISS $@
 
@@ -50,7 +55,8 @@ $(REPORTS)/hold/%.rpt: $$(TREE_DEF) $$(FUNC_SDC) $$(SHIFT_SDC) scripts/report_ho
 	@test -n "$(TREE_DEF)" || $(NO_TREE)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) \
+	$(call signoff_spef,$(word 1,$(subst _, ,$*))); \
+	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) REPORT_SPEF=$$spef \
 	  REPORT_CORNER=$(word 1,$(subst _, ,$*)) \
 	  REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc REPORT_TABLE=$@ \
 	  $(REPORT_RUN) scripts/report_hold.tcl > $(@:.rpt=.log) 2>&1 || grep -q MISS $@

@@ -1,5 +1,7 @@
 include = "signoff/asity_nto.limits.toml"
 design = "design.json"
+# The block has about 160,000 cells after layout, so every tool of the sign-off run gets three times its time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/asity_nto.v"
