@@ -23,13 +23,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_uncertainty -setup 300 [get_clocks scan_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+  # In shift the tester drives core_clk with the scan clock too, and it clocks the divider ahead of the
+  # muxes. A copy of the scan clock on core_clk stops at the core mux, whose core_clk leg shift mode
+  # turns off, so that it reaches the divider alone; through that leg it would give the core tree a
+  # second, earlier scan clock arrival that no shift session has.
+  create_clock -name scan_core_clk -period 10000 -add [get_ports core_clk]
+  set_sense -type clock -stop_propagation -clocks [get_clocks scan_core_clk] \
+    [get_pins -of_objects [get_cells u_clocks/u_core_mux/u_cell] -filter "name == A1"]
+  set_clock_uncertainty -setup 300 [get_clocks scan_core_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_core_clk]
+
   # cfg_clk is defined on the cfg mux's output, which would stop scan_clk there. In shift that mux
   # passes scan_clk, so the scan clock is given to it again behind the mux, with the mux in its path.
   create_generated_clock -name scan_cfg_clk -add -master_clock scan_clk -source [get_ports scan_clk] \
     -combinational $cfg_mux_out
   set_clock_uncertainty -setup 300 [get_clocks scan_cfg_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_cfg_clk]
-  set_clock_groups -logically_exclusive -group {scan_clk scan_cfg_clk} -group {core_clk cfg_clk net_clk}
+  set_clock_groups -logically_exclusive -group {scan_clk scan_cfg_clk scan_core_clk} \
+    -group {core_clk cfg_clk net_clk}
 
   # Every port against scan_clk, as in shift.sdc, beside its functional budget
   set scan_outside [at_mean_arrival scan_clk]

@@ -17,9 +17,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
 # Divide-by-2 of core_clk. It is defined on the clock mux that follows the divider register, because one
-# on the register's own output stops the tree builder.
+# on the register's own output stops the tree builder. Its master is named, since the layout steps put the
+# scan clock on core_clk as well.
 set cfg_mux_out [get_pins -of_objects [get_cells u_clocks/u_cfg_mux/u_cell] -filter "direction == output"]
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $cfg_mux_out
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 $cfg_mux_out
 set_clock_uncertainty -setup 56.47 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
