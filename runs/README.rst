@@ -19,11 +19,20 @@ C      d0cc741                    route       +13.9     0         +10.1      44 
 D      d0cc741                    clock tree  \         \         \          \         \      \           `tree_balance.rst`_
 E      d0cc741                    clock tree  \         \         \          \         \      \           `tree_balance.rst`_
 F      d0cc741                    clock tree  -259.5    \         +7.6       \         \      \           `signoff_b2.rst`_
+G      d0cc741                    placement   +39.6     0         \          \         \      \           `two_mode_repair.rst`_
+H      b8bb58f                    GDS         +20.6     0         +2.5       46        0      23,700      `two_mode_repair.rst`_
+I1     b8bb58f                    route       -727.4    \         \          \         \      \           `two_mode_repair.rst`_
+I2     b8bb58f                    clock tree  \         \         -136.9     \         \      \           `two_mode_repair.rst`_
+I3     b8bb58f                    GDS         +12.0     0         +2.7       66        0      23,711      `two_mode_repair.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
-B2 is the database that was handed to sign-off (`signoff_b2.rst`_).
+B2 was the first database handed to sign-off (`signoff_b2.rst`_). I3 (flow of 64dd4a1) is the one
+handed to sign-off now (`signoff_i3.rst`_). G is a placement alone, with the setup repair before the tree;
+its slack is the CI placement check's. The area of H and I3 is before the ECO stage's port buffers.
 
 .. _cts_divider.rst: cts_divider.rst
 .. _macro_pin_edges.rst: macro_pin_edges.rst
 .. _tree_balance.rst: tree_balance.rst
 .. _signoff_b2.rst: signoff_b2.rst
+.. _two_mode_repair.rst: two_mode_repair.rst
+.. _signoff_i3.rst: signoff_i3.rst

@@ -36,3 +36,8 @@ buffering.
 The cell count stays about 2.7 times the estimate. It is recorded as an open
 item in the README; the locked size check allows 1.5 times the stated ceiling
 of 100,000 cells.
+
+The reset fix of commit b8bb58f (the FIFO reset handshake and three port registers) synthesizes, with
+``HDR_EXTRACTORS`` 2, to 138,004 cells, 29,299 registers and 27,964 um2 including the macros, with a
+worst slack estimate of -300 ps (``make synth``, runs H and I3). Naming cfg_clk's master in
+``constraints/func.sdc`` (64dd4a1) left the netlist unchanged.
