@@ -137,14 +137,13 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	STAGE_ODB=$@ STAGE_DEF=$(RESULTS)/5_3_fillcell.def $(PNR_RUN) flow/write_def.tcl
 
-# ECO on the routed database: repair with sign-off's parasitics where a sign-off run of this database
-# has written them (else the router's extraction), then an incremental route
+# ECO on the routed database: port buffers, then repair with sign-off's parasitics where a sign-off run
+# has written them since the routing (else the router's extraction), then an incremental route. A new
+# sign-off run alone does not redo it, since its parasitics are of the database that the ECO wrote.
 
 eco: $(RESULTS)/5_route.odb
 
-SIGNOFF_SPEFS := $(wildcard build/signoff/$(TOP)/parasitics/SS.spef build/signoff/$(TOP)/parasitics/FF.spef)
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl $(SIGNOFF_SPEFS)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(TOP)/parasitics > /dev/null
