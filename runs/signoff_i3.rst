@@ -1,0 +1,118 @@
+Sign-off of run I3
+==================
+
+Run I3 (RTL b8bb58f, flow of 64dd4a1) went to the sign-off command in full, started at 13:35 with four
+jobs and ``--record``::
+
+    signoff run signoff/asity_nto.toml -j 4 --record
+
+The pending list it read still held the rows of B2 for shift hold, shift output hold and the port buffers,
+so its slack and electrical checks failed only on those rows ("nothing fails under the pending row:
+remove the row"). The rows were removed, and slack and electrical ran again on the same layout in a run of
+their own (``--only slack,electrical --record``).
+
+Checks of the full run
+----------------------
+
+The lines that the full run printed as each check ended (``runs/signoff_i3.txt`` holds them with
+their notes). Times are seconds from the start of the run.
+
+===========  ==============  =======  ===================================================================
+check        result          time     note
+===========  ==============  =======  ===================================================================
+lock         PASS            0
+size         PASS            70
+design       PASS            132
+placement    PASS            166
+structure    PASS            168      2 latches, 18 constant outputs, 26 unread inputs, all listed
+coverage     PASS            213
+grid         PASS            228
+crossings    PASS            440
+bench        PASS            1889
+lvs          PASS            2359     no LVS deck for asap7: metal and vias traced to the cells' pins
+equiv        PASS            3385
+electrical   FAIL, then      3391     failed only on the stale port-buffer row; PASS (13 of 13) in the
+             PASS                     second run
+parasitics   PASS            3402
+slack        FAIL, then      3415     failed only on the two stale shift rows; PASS (48 of 48) in the
+             PASS                     second run, setup +19.3 ps and hold +5.4 ps
+corners      PASS            3415
+power        PASS            4271
+macros       PASS            5277
+ir           FAIL            5601     VDD 4.14%, VSS 3.93% against 2%; see below
+rtl          PASS            6220
+gatesim      PASS            7461     the bench on the synthesized and the routed netlist
+routing      PASS            7725
+drc          not ended                124 windows of 10 um; markers of rules that stock blocks do not
+                                      break were seen in the windows that had ended (below)
+mutants      not ended
+sdc          not ended                run again on its own (below)
+constrained  not ended                run again on its own (below)
+exceptions   not ended                run again on its own (below)
+goals        not ended
+faults       not ended
+clocks       not ended                each of its audit sessions (func and shift at SS first) had timed
+                                      441 of the 1,882 ports after 67 minutes, about 9 s a port
+record       not ended                written by the two partial runs for their checks only
+===========  ==============  =======  ===================================================================
+
+frozen, rebuilt and antenna had nothing to judge (N/A): nothing is frozen, no view is listed as rebuilt,
+and the kit has no antenna rules.
+
+Timing in sign-off's sessions
+-----------------------------
+
+=============  ===============  ==============
+session        worst setup      worst hold
+=============  ===============  ==============
+func, SS       +19.3 ps         +24.9 ps
+func, TT       +142.6 ps        +14.9 ps
+func, FF       +209.0 ps        +5.4 ps
+shift, SS      +4156 ps         +24.9 ps
+shift, TT      +4312 ps         +14.9 ps
+shift, FF      +4396 ps         +5.4 ps
+=============  ===============  ==============
+
+These are the smallest slacks in each session's ``setup.rpt`` and ``hold.rpt``; the worst hold is the
+same path in both modes, a scan link. B2 missed shift hold by 134 ps at SS; I3 meets it, and shift
+output hold and the port buffers, open on B2, pass.
+
+IR drop
+-------
+
+The ir check reads 4.14% on VDD and 3.93% on VSS against 2%, both at the receive FIFO macro
+``u_rx_fifo/g_bank[2]`` in the west column (8.4, 112.6 um); the transmit FIFO column beside it reads
+about 3.2%, and the standard-cell rows far less. The workload power that the check draws is 0.206 W.
+Each macro's power enters the grid only where the 0.12 um M5 straps at 5.4 um pitch cross its M4 pins.
+The grid is not changed yet; it stays open in ``signoff/pending``.
+
+DRC
+---
+
+The drc check had not ended when this was written. In the 76 of 124 windows whose markers it had
+written, most markers lie in rules that stock blocks break too and that the check does not judge (via
+enclosures of the grid's arrays, ``V*.M*.AUX.2``, and the cells' own ``LIG``, ``GATE`` and ``M4`` to
+``M7`` spacing rules). Markers of other rules were there too, which the check would count: ``GCUT.AUX.1``
+(62), ``M4.W.5`` (54), ``V1.M2.EN.2`` (18), ``M2.A.1`` (6), ``M5.W.5`` (6), ``M3.A.1`` (3), ``M2.S.2``,
+``M2.S.6`` and ``M2.W.1`` (1 each), and 2,514 markers of a rule whose name the report leaves blank. The
+router saw none of them, since the technology LEF does not give it those rules. Their places and causes
+are not read yet.
+
+The project's reports on I3
+---------------------------
+
+All of them read sign-off's parasitics of this run.
+
+- Clock report (``make clock-report``): ``core_clk`` insertion 353.9 to 407.4 ps at SS against 350,
+  and its port registers 31.3 ps from their mean at SS against 30; skew 53.5, 8.1 and 33.6 ps; everything
+  meets at TT and FF. With the project's own extraction the tree of run H read 220.7 to 262.2 ps at SS,
+  so the two extractions differ on clock wires by about a half.
+- Hold report (``make hold-report``): every class met in both modes at SS, TT and FF, worst +5.4 ps at
+  FF (shift links); 10,015 hold buffers, 854.5 um2, 3.63% of the standard-cell area of 23,527 um2
+  (159,461 cells); no SLVT cell; 55.7% utilization.
+- Scan shift simulation (``make scan-sim``): every one of the 16 chains of 1,826 flops returned its
+  pattern in the routed netlist.
+- Four-state reset check (``make reset-xcheck``): no control output unknown after reset, on the RTL and
+  on the synthesized netlist.
+
+Excerpts of the sign-off report are in ``runs/signoff_i3.txt``, and the figures in ``runs/signoff.csv``.
