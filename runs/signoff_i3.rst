@@ -94,9 +94,9 @@ written, most markers lie in rules that stock blocks break too and that the chec
 enclosures of the grid's arrays, ``V*.M*.AUX.2``, and the cells' own ``LIG``, ``GATE`` and ``M4`` to
 ``M7`` spacing rules). Markers of other rules were there too, which the check would count: ``GCUT.AUX.1``
 (62), ``M4.W.5`` (54), ``V1.M2.EN.2`` (18), ``M2.A.1`` (6), ``M5.W.5`` (6), ``M3.A.1`` (3), ``M2.S.2``,
-``M2.S.6`` and ``M2.W.1`` (1 each), and 2,514 markers of a rule whose name the report leaves blank. The
-router saw none of them, since the technology LEF does not give it those rules. Their places and causes
-are not read yet.
+``M2.S.6`` and ``M2.W.1`` (1 each). The router saw none of them, since the technology LEF does not give
+it those rules. Their places and causes are not read yet. Another 2,514 markers, whose category the
+report leaves blank, are the deck's ``M1.S.2``, a rule that stock blocks break too.
 
 The project's reports on I3
 ---------------------------
