@@ -6,7 +6,7 @@ jobs and ``--record``::
 
     signoff run signoff/asity_nto.toml -j 4 --record
 
-The pending list it read still held the rows of B2 for shift hold, shift output hold and the port buffers,
+It ended at 16:28. The pending list it read still held the rows of B2 for shift hold, shift output hold and the port buffers,
 so its slack and electrical checks failed only on those rows ("nothing fails under the pending row:
 remove the row"). The rows were removed, and slack and electrical ran again on the same layout in a run of
 their own (``--only slack,electrical --record``).
@@ -44,19 +44,22 @@ rtl          PASS            6220
 gatesim      PASS            7461     the bench on the synthesized and the routed netlist
 routing      PASS            7725
 drc          PASS            9511     124 of 620 windows; no marker in a rule that stock blocks keep
-mutants      not ended
-sdc          not ended                run again on its own (below)
-constrained  not ended                run again on its own (below)
-exceptions   not ended                run again on its own (below)
-goals        not ended
-faults       not ended
-clocks       not ended                each of its audit sessions (func and shift at SS first) had timed
-                                      441 of the 1,882 ports after 67 minutes, about 9 s a port
-record       not ended                written by the two partial runs for their checks only
+mutants      PASS            10079    four survivors, listed in the testbench's known misses
+exceptions   PASS            10135
+clocks       FAIL            10137    clock-pin slew at TT 85.8 ps against 60 on 200 of 29,301 pins, in
+                                      func and shift; port registers, insertion and skew items passed
+constrained  PASS            10138
+sdc          PASS            10140
+goals        PASS            0        bench rx and tx beats per cycle 1 and 1, at least 1
+record       N/A                      17 figures written to runs/signoff.csv
 ===========  ==============  =======  ===================================================================
 
-frozen, rebuilt and antenna had nothing to judge (N/A): nothing is frozen, no view is listed as rebuilt,
-and the kit has no antenna rules.
+frozen, rebuilt, antenna, levels and faults had nothing to judge (N/A): nothing is frozen, no view is
+listed as rebuilt, the kit has no antenna rules, no macro is a hardened block, and no fault run is listed.
+The run ended at 16:28 with ``SIGNOFF FAIL asity_nto (not signed off): 24 passed; failed: ir, slack,
+clocks, electrical``; slack and electrical failed there only on the stale rows, and passed in their own
+run. Its record holds 17 figures, among them 137,991 synthesized cells (as the command counts them),
+23,527 um2 of cell area on a 59,201 um2 die, 1.24 m of wire, 206.2 mW, setup +19.3 ps and hold +5.4 ps.
 
 Timing in sign-off's sessions
 -----------------------------
@@ -111,4 +114,5 @@ All of them read sign-off's parasitics of this run.
 - Four-state reset check (``make reset-xcheck``): no control output unknown after reset, on the RTL and
   on the synthesized netlist.
 
-Excerpts of the sign-off report are in ``runs/signoff_i3.txt``, and the figures in ``runs/signoff.csv``.
+Excerpts of the sign-off report are in ``runs/signoff_i3.txt``, and the figures in ``runs/signoff.csv``, which the
+full run wrote at its end.
