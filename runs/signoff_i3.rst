@@ -97,6 +97,16 @@ arrays, ``V*.M*.AUX.2``, the cells' ``LIG``, ``GATE`` and ``M1`` rules, and ``M4
 which the check does not judge, and no marker lies in any other rule. The other 496 windows were not
 checked in this run.
 
+Clock-pin slew
+--------------
+
+The clocks check reads a clock-pin slew of 85.8 ps at TT against 60 ps on 200 of 29,301 pins, in both
+modes. The worst pin, ``u_tx_fifo/u_sent_sync/stage1_q[0]/CLK``, is one of 47 registers on the
+``core_clk`` leaf ``clknet_leaf_115``, a BUFx12 that also drives two ``fakeregfile_64x64`` clock pins
+(read from I3's final DEF). After the tree is built, the flow hangs each macro clock pin within 20 um of a
+register on that register's leaf, and the macros' pin capacitance slows those leaves. Giving such pins
+leaf buffers of their own, as the flow already does beyond 20 um, has not been tried.
+
 The project's reports on I3
 ---------------------------
 
