@@ -2028,6 +2028,66 @@ module asity_nto_tb;
       expect_reg(REG_STATUS, 32'hE);
       b_delay_min = 0;
       b_delay_max = 4;
+
+      // receive FIFO full behind held write responses
+      open_conn(a, 1, 1);
+      open_conn(b, 1, 1);
+      issue(a, 322, 1 << 18);
+      issue(b, 323, 1 << 18);
+      wait_capsules();
+      write_reg(REG_CONN_QUERY, a);
+      b_hold = 1;
+      append(a, next_c2h(322, 40000));
+      append(b, next_c2h(323, 40000));
+      interleave(256, 1448);
+      wait_cycles(400);
+      if (!rx_presenting || net_rx_ready !== 1'b0)
+        fail("receive FIFO did not fill behind the held write responses");
+
+      // entries and H2C data offered through a long net reset
+      for (int i = 0; i < 8; i++)
+        push_sqe((i % 2) ? a : b, sqe(332 + i, allocate(4096), 4096));
+      push_h2c(b, 323, 8000);
+      wait_cycles(4);
+      rx_queue.delete();
+      for (int c = 0; c < CONNECTIONS; c++)
+        streams[c].delete();
+      assert_net_reset();
+
+      // The reads start once the reset has had its eight core cycles to cross, and the reset
+      // stays asserted until they are done.
+      fork
+        repeat (80) @(negedge net_clk);
+        begin
+          wait_cycles(int'(REACT_CORE_CYCLES) + 1);
+          read_reg(REG_STATUS, status);
+          if (status[2:0] !== 3'b111)
+            fail($sformatf("STATUS 0x%08h during a long net_rst_n, expected bits 2:0 set", status));
+          read_reg(REG_CONN_QUERY, value);
+          if (value[8:0] !== {1'b0, a[7:0]})
+            fail($sformatf("CONN_QUERY 0x%08h during a long net_rst_n, expected connection %0d closed", value, a));
+        end
+      join
+      if (!sqe_presenting || !txd_presenting)
+        fail($sformatf("sources not waiting at the end of the long net_rst_n: host_sqe %b host_txd %b",
+                       sqe_presenting, txd_presenting));
+      release_net_reset();
+      b_hold = 0;
+
+      // the waiting entries and H2C beats go through once the handshake ends
+      read_reg(REG_STATUS, status);
+      for (int i = 0; i < 50 && status[0]; i++)
+        read_reg(REG_STATUS, status);
+      if (status[0])
+        fail("STATUS[0] stays set after the long net_rst_n");
+      drain();
+      read_reg(REG_COUNTERS + 4 * C_TX_DISCARDED, value);
+      if (value != model.counter[C_TX_DISCARDED])
+        fail($sformatf("TX_DISCARDED %0d after the long net reset, expected %0d", value,
+                       model.counter[C_TX_DISCARDED]));
+      check_conn(a);
+      check_conn(b);
+      expect_reg(REG_STATUS, 32'hE);
       clear_counters();
 
       // connection reopened after being inside C2HData starts at a header
