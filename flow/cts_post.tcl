@@ -18,8 +18,10 @@ proc clock_source_of {net} {
 }
 
 # Macro clock pins onto the register tree
-# Each pin joins the leaf net of the nearest register on its own clock, so that a macro is clocked with
-# the registers around it.
+# Each pin gets a leaf buffer of its own beside it, fed from the net that feeds the leaf buffer of the
+# nearest register on its clock, so that a macro is clocked with the registers around it. A macro clock
+# pin loads 25 fF, as much as 50 register clock pins: hung on a register's leaf net, two of them took
+# that leaf's clock-pin slew to 86 ps at the typical corner, over the 60 ps that the specification allows.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -31,8 +33,6 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set macro_buffers 0
-# Farthest a macro clock pin may lie from the register whose leaf it joins, in microns
-set ::macro_clock_reach 20.0
 foreach item $::macro_clock_pins {
   lassign $item iterm root
   set box [$iterm getBBox]
@@ -49,15 +49,6 @@ foreach item $::macro_clock_pins {
     }
   }
   set microns [expr {$best / double([$block getDbUnitsPerMicron])}]
-  if {$microns <= $::macro_clock_reach} {
-    $iterm connect $nearest
-    puts [format "Clock tree: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$nearest getName] $microns]
-    continue
-  }
-  # A pin far from every register of its clock gets a leaf buffer of its own beside it, fed from the net
-  # that feeds the nearest register's leaf buffer. Hung on that leaf net, it would drag the leaf's slew
-  # and arrive late after a long tail.
   set feed NULL
   foreach leaf_iterm [$nearest getITerms] {
     if {[$leaf_iterm isOutputSignal]} {
