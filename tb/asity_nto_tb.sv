@@ -1036,7 +1036,7 @@ module asity_nto_tb;
         {next_awvalid, next_wvalid, next_bready, next_arvalid, next_rready} = '0;
         return;
       end
-      if (!cfg_phase || !core_rst_n)
+      if (!cfg_phase || !core_rst_n || !checks_on)
         return;
 
       // write channel, at the edge that ends this cfg cycle
