@@ -263,10 +263,16 @@ def main():
                 drivers[net] = name
 
     # scan_mode and the buffers behind it
+    # A port buffer that the ECO stage adds stands last in the netlist, behind the buffers it drives,
+    # so the search runs until no net is added.
     scan_mode_nets = {"scan_mode"}
-    for name, (master, pins) in instances.items():
-        if master.startswith("BUF") and pins.get("A") in scan_mode_nets:
-            scan_mode_nets.add(pins["Y"])
+    grown = True
+    while grown:
+        grown = False
+        for name, (master, pins) in instances.items():
+            if master.startswith("BUF") and pins.get("A") in scan_mode_nets and pins["Y"] not in scan_mode_nets:
+                scan_mode_nets.add(pins["Y"])
+                grown = True
 
     # Chains in the netlist against the chain order
     faults = []
