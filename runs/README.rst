@@ -24,11 +24,13 @@ H      b8bb58f                    GDS         +20.6     0         +2.5       46 
 I1     b8bb58f                    route       -727.4    \         \          \         \      \           `two_mode_repair.rst`_
 I2     b8bb58f                    clock tree  \         \         -136.9     \         \      \           `two_mode_repair.rst`_
 I3     b8bb58f                    GDS         +12.0     0         +2.7       66        0      23,711      `two_mode_repair.rst`_
+J1     b8bb58f                    GDS         +9.5      0         +3.3       79        0      23,366      `grid_and_clock_pins.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
-B2 was the first database handed to sign-off (`signoff_b2.rst`_). I3 (flow of 64dd4a1) is the one
-handed to sign-off now (`signoff_i3.rst`_). G is a placement alone, with the setup repair before the tree;
-its slack is the CI placement check's. The area of H and I3 is before the ECO stage's port buffers.
+B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
+second (`signoff_i3.rst`_). J1 (flow of abc0121) is the one handed to sign-off now (`signoff_j1.rst`_). G is a placement alone, with the setup repair before the tree;
+its slack is the CI placement check's. The area of H and I3 is before the ECO stage's port buffers; that of J1 is after them, from the
+project's hold report.
 
 .. _cts_divider.rst: cts_divider.rst
 .. _macro_pin_edges.rst: macro_pin_edges.rst
@@ -36,3 +38,5 @@ its slack is the CI placement check's. The area of H and I3 is before the ECO st
 .. _signoff_b2.rst: signoff_b2.rst
 .. _two_mode_repair.rst: two_mode_repair.rst
 .. _signoff_i3.rst: signoff_i3.rst
+.. _grid_and_clock_pins.rst: grid_and_clock_pins.rst
+.. _signoff_j1.rst: signoff_j1.rst
