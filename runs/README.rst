@@ -25,6 +25,7 @@ I1     b8bb58f                    route       -727.4    \         \          \  
 I2     b8bb58f                    clock tree  \         \         -136.9     \         \      \           `two_mode_repair.rst`_
 I3     b8bb58f                    GDS         +12.0     0         +2.7       66        0      23,711      `two_mode_repair.rst`_
 J1     b8bb58f                    GDS         +9.5      0         +3.3       79        0      23,366      `grid_and_clock_pins.rst`_
+J2     b8bb58f                    clock tree  \         \         \          \         \      \           `signoff_j1.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the

@@ -128,5 +128,12 @@ The ``core_clk`` insertion
 A timing session at SS on sign-off's parasitics traced one of the latest registers. From the
 southwest pin the clock passes the pin's BUFx24 port buffer (26 ps), the scan mux (27 ps), the BUFx24
 root (28 ps), five BUFx16f trunk levels of 41 to 48 ps each and a BUFx12 leaf (45 ps). The port buffer
-stays, because every switching input needs one. Fewer or faster trunk levels are the next step; no run
-has tried them yet.
+stays, because every switching input needs one.
+
+The tree builder's log on J1 also says that it built one tree up to 130 ps later than it could, to
+spare hold cells on paths into a later tree. Trial J2 (the flow of 8f31e3c with that balancing turned
+off, stopped at the ECO stage and not kept) showed that this delay falls on the first ``cfg_clk``
+tree, which the flow builds again behind the divider in any case. ``core_clk`` came out the same,
+363.1 to 374.5 ps at the builder's own estimate against 364.2 to 375.6 ps on J1
+(``tools/excerpts/tree_wait.txt``). So the tree's depth itself is what is late, and fewer or faster
+trunk levels are the next step. No run has tried them yet.
