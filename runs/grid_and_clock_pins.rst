@@ -62,11 +62,14 @@ Flow results
 =================================  ============  ============
 figure                             I3            J1
 =================================  ============  ============
-placed slack at SS                 +45.2 ps      +45.2 ps
+placed slack at SS                 +45.2 ps      +47.5 ps
 router violations                  0             0
 setup at the ECO's extraction      +12.0 ps      +9.5 ps
 hold at the ECO's extraction       +2.7 ps       +3.3 ps
 =================================  ============  ============
+
+The placed slack is the CI placement check's: I3's on commit 3b510cc, and J1's on commit 8f31e3c,
+whose flow up to placement is J1's.
 
 In sign-off (``signoff_j1.rst``) the ir check reads 1.53% on VDD and 1.50% on VSS, still worst at the
 FIFO macros in the west columns, and the clocks check reads a clock-pin slew of 32.1 ps at TT with no
