@@ -95,3 +95,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_beats_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: a 1.6:1 core at 53% starting utilization of the frozen netlist
+# (die 59,201 um2 on the frozen RTL), with 0.5% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 59500
