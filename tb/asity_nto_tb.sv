@@ -190,7 +190,27 @@ module asity_nto_tb;
     int        w_count = 0;
     int        cid = -1;
     int        bytes = 0;
+    realtime   aw_edge;
+    int        aw_index;
+    int        stalls;
+    longint    last_byte = -1;
+    bit        holds_first = 0;
+    c2h_start  starts[$];
   endclass
+
+  typedef struct {
+    int         seq;
+    bit [7:0]   conn;
+    bit [5:0]   bytes;
+    bit [255:0] data;
+  } unread_beat_t;
+
+  typedef struct {
+    realtime    at;
+    bit [7:0]   conn;
+    bit [5:0]   bytes;
+    bit [255:0] data;
+  } fifo_read_t;
 
   class b_item_t;
     int       due;
@@ -202,6 +222,10 @@ module asity_nto_tb;
   // A reset reaches the other clock domain within this many of its cycles
   localparam real REACT_NET_CYCLES = 8.0;
   localparam real REACT_CORE_CYCLES = 8.0;
+
+  // Receive latency bounds in core cycles: from the FIFO read, and from the net handshake
+  localparam int READ_LATENCY_LIMIT = 12;
+  localparam int NET_LATENCY_LIMIT = 18;
 
   u8 crc_vectors[0:143];
 
@@ -223,6 +247,14 @@ module asity_nto_tb;
       finished = 1;
       $display("summary: %0d receive beats (%0d lost to resets), %0d completions, %0d R2Ts, %0d bursts, %0d capsules, %0d H2CData PDUs",
                rx_seq, rx_lost, cpl_total, r2t_total, aw_total, tx_capsules_seen, tx_h2c_seen);
+      if (!fifo_probe_bound)
+        $display("receive latency from the FIFO read: not measured, the build has no probe in the receive FIFO");
+      else if (read_latency_count > 0)
+        $display("receive latency from the FIFO read: %0d C2HData judged, %0d to %0d core cycles, %0d with contention",
+                 read_latency_count, read_latency_min, read_latency_max, read_latency_skipped);
+      else
+        $display("receive latency from the FIFO read: no C2HData without contention, %0d with contention",
+                 read_latency_skipped);
       $display("FIGURE cycles %0d", core_cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -342,6 +374,20 @@ module asity_nto_tb;
     int         uncertain_conn = -1;
     int         last_activity = 0;
 
+    // Receive latency from the FIFO read, on RTL only
+    unread_beat_t unread[$];
+    fifo_read_t read_seen;
+    bit         read_pending = 0;
+    realtime    seq_read_time[int];
+    int         seq_read_aw[int];
+    int         seq_read_stalls[int];
+    int         aw_presented = 0;
+    int         stall_count = 0;
+    int         read_latency_count = 0;
+    int         read_latency_skipped = 0;
+    int         read_latency_min = 1 << 30;
+    int         read_latency_max = -1;
+
     // ------------------------------------------------------------------------
     // Core clock domain
 
@@ -408,6 +454,18 @@ module asity_nto_tb;
           (net_rx_valid && net_rx_ready) || (net_tx_valid && net_tx_ready))
         last_activity = core_cycle;
 
+      // a FIFO read shows its enable in its own cycle and its data in the next
+      if (read_pending) begin
+        read_seen.data = fifo_data;
+        match_fifo_read(read_seen);
+      end
+      read_pending = fifo_probe_bound && fifo_pop;
+      if (read_pending) begin
+        read_seen.at = $realtime - core_settle + core_period / 2.0;
+        read_seen.conn = fifo_head_conn;
+        read_seen.bytes = fifo_head_bytes;
+      end
+
       sample_sqe();
       sample_txd();
       sample_aw();
@@ -417,7 +475,29 @@ module asity_nto_tb;
       sample_b();
       csr_sample();
       last_cfg_phase = cfg_phase;
+
+      // write-channel stalls and a full burst window count as contention for the latency
+      if (host_awready !== 1'b1 || host_wready !== 1'b1 || aw_count - b_count >= 16)
+        stall_count++;
     endtask
+
+    // Pairs a FIFO read with the oldest accepted beat of the same content. Beats
+    // ahead of it were flushed by a reset.
+    function automatic void match_fifo_read(fifo_read_t read);
+      foreach (unread[i])
+        if (unread[i].conn == read.conn && unread[i].bytes == read.bytes && unread[i].data == read.data) begin
+          int seq = unread[i].seq;
+          unread = unread[i + 1:$];
+          if (verbose)
+            $display("%t FIFO read of beat %0d at %t", $realtime, seq, read.at);
+          if (seq >= 0) begin
+            seq_read_time[seq] = read.at;
+            seq_read_aw[seq] = aw_presented;
+            seq_read_stalls[seq] = stall_count;
+          end
+          return;
+        end
+    endfunction
 
     function automatic void check_unknown_core();
       if (core_run_samples < 4)
@@ -534,6 +614,12 @@ module asity_nto_tb;
           fail($sformatf("burst at 0x%0h of %0d beats crosses a 128-byte boundary", host_awaddr, host_awlen + 1));
         burst.addr = host_awaddr;
         burst.len = host_awlen;
+        aw_presented++;
+        burst.aw_edge = $realtime - core_settle - core_period / 2.0;
+        if (verbose)
+          $display("%t AW 0x%0h length %0d from %t", $realtime, host_awaddr, host_awlen + 1, burst.aw_edge);
+        burst.aw_index = aw_presented;
+        burst.stalls = stall_count;
         bursts.push_back(burst);
       end else if (host_awaddr !== aw_addr_shown || host_awlen !== aw_len_shown) begin
         fail("AW payload changed while host_awvalid waited");
@@ -609,15 +695,87 @@ module asity_nto_tb;
             fail($sformatf("burst at 0x%0h carries payload of two commands", burst.addr));
           burst.cid = cid;
         end
+        note_burst_bytes(burst, (burst.addr >> 5) + burst.w_count, host_wstrb);
         burst.bytes += bytes;
         burst.w_count++;
       end
       w_shown = 0;
       if (burst.w_count > burst.len) begin
         w_in_burst = 0;
+        check_burst_end(burst);
+        measure_read_latency(burst);
         schedule_b();
       end
     endtask
+
+    // Last byte of a burst and the PDUs whose first data byte it carries
+    function automatic void note_burst_bytes(burst_t burst, longint unsigned line, bit [31:0] strobes);
+      if (strobes == 0 || !model.line_pdu_first.exists(line))
+        return;
+      for (int lane = 31; lane >= 0; lane--)
+        if (strobes[lane]) begin
+          burst.last_byte = (line << 5) + lane;
+          break;
+        end
+      for (int lane = 0; lane < 32; lane++)
+        if (strobes[lane] && model.line_pdu_first[line][lane]) begin
+          burst.holds_first = 1;
+          if (model.start_at.exists((line << 5) + lane))
+            burst.starts.push_back(model.start_at[(line << 5) + lane]);
+        end
+    endfunction
+
+    // A burst of fewer than four beats ends at a 128-byte boundary, at its PDU's
+    // last data byte, or where its PDU's data in a receive beat ends (the
+    // connection changes or its run stops). A PDU's first burst may also close
+    // after its first word, which the receive latency needs.
+    function automatic void check_burst_end(burst_t burst);
+      longint unsigned line;
+      int              lane;
+      if (burst.len >= 3 || burst.last_byte < 0 || burst.holds_first)
+        return;
+      if (((burst.addr >> 5) + burst.len + 1) % 4 == 0)
+        return;
+      line = burst.last_byte >> 5;
+      lane = burst.last_byte % 32;
+      if (model.line_pdu_end[line][lane] || model.line_beat_end[line][lane])
+        return;
+      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary",
+                     burst.addr, burst.len + 1, burst.last_byte));
+    endfunction
+
+    // Cycles from the FIFO read of the beat that ends a C2HData header to the
+    // PDU's first host_awvalid, with the read cycle as cycle 0. Judged only
+    // without contention: the PDU's first data byte is in that beat or in the
+    // next beat read, no other AW came first, and from the read on the AW and W
+    // channels were ready with fewer than 16 bursts outstanding.
+    function automatic void measure_read_latency(burst_t burst);
+      foreach (burst.starts[i]) begin
+        c2h_start start = burst.starts[i];
+        realtime  head_read;
+        int       cycles;
+        if (!seq_read_time.exists(start.head_seq))
+          continue;
+        head_read = seq_read_time[start.head_seq];
+        if (!seq_read_time.exists(start.data_seq) || seq_read_time[start.data_seq] - head_read > 1.5 * core_period ||
+            burst.aw_index != seq_read_aw[start.head_seq] + 1 || burst.stalls != seq_read_stalls[start.head_seq]) begin
+          read_latency_skipped++;
+          continue;
+        end
+        cycles = $rtoi((burst.aw_edge - head_read) / core_period + 0.5) + 1;
+        read_latency_count++;
+        if (cycles < read_latency_min)
+          read_latency_min = cycles;
+        if (cycles > read_latency_max)
+          read_latency_max = cycles;
+        if (verbose)
+          $display("%t read latency %0d cycles, beat %0d conn %0d, AW 0x%0h", $realtime, cycles, start.head_seq,
+                   start.conn, burst.addr);
+        if (cycles > READ_LATENCY_LIMIT)
+          fail($sformatf("receive latency %0d core cycles from the FIFO read of beat %0d (conn %0d) to host_awvalid at 0x%0h, above %0d",
+                         cycles, start.head_seq, start.conn, burst.addr, READ_LATENCY_LIMIT));
+      end
+    endfunction
 
     // Bursts with their AW taken and all W beats in get their B in order
     function automatic void schedule_b();
@@ -853,9 +1011,13 @@ module asity_nto_tb;
 
       // lost when the net side took it before it saw the core reset, which it shows by dropping ready
       if (($realtime - core_reset_time < REACT_NET_CYCLES * NET_PERIOD && !rx_stopped_since_reset) || !core_rst_n) begin
+        if (fifo_probe_bound)
+          unread.push_back('{-1, rx_current.conn, rx_current.bytes, rx_current.data});
         rx_lost++;
         return;
       end
+      if (fifo_probe_bound)
+        unread.push_back('{rx_seq, rx_current.conn, rx_current.bytes, rx_current.data});
 
       if (verbose)
         $display("%t beat %0d conn %0d bytes %0d last %b data %h", $realtime, rx_seq, rx_current.conn,
@@ -1483,12 +1645,12 @@ module asity_nto_tb;
     endtask
 
     // Receive latency into an empty FIFO, in core cycles to host_awvalid
-    task automatic latency_probe(int cid, int limit = 20);
+    task automatic latency_probe(int cid, int datal = 96, int limit = NET_LATENCY_LIMIT);
       int start;
       drain();
       probe_armed = 1;
       probe_time = -1.0;
-      append(cmd_conn[cid], next_c2h(cid, 96));
+      append(cmd_conn[cid], next_c2h(cid, datal));
       emit_segment(cmd_conn[cid], 4096);
       start = core_cycle;
       while (host_awvalid !== 1'b1 && core_cycle - start < 200)
@@ -1499,7 +1661,7 @@ module asity_nto_tb;
       else begin
         realtime aw_time = $realtime - core_settle - core_period / 2.0;
         probe_latency = int'((aw_time - probe_time) / core_period + 0.5);
-        $display("latency from net handshake to host_awvalid: %0d core cycles", probe_latency);
+        $display("latency from net handshake to host_awvalid: %0d core cycles (limit %0d)", probe_latency, limit);
         if (probe_latency > limit)
           fail($sformatf("receive latency %0d core cycles, above %0d", probe_latency, limit));
       end
@@ -1763,6 +1925,20 @@ module asity_nto_tb;
         emit_segment(b, streams[b].size());
       end
 
+      // CCCIDs of 512 and more that alias A's own context 100, with LAST_PDU and SUCCESS, each
+      // ending in a beat that resumes after others' beats: 1 to 3 digest bytes, the whole
+      // digest, or data and digest. The digest is good in the first eight and bad after.
+      for (int round = 0; round < 16; round++) begin
+        int     aliases[4] = '{612, 1124, 32868, 65124};
+        int     tail = round % 8 + 1;
+        bytes_t pdu = c2h_data(aliases[round % 4], cmd_next[100], random_bytes(rand_range(40, 200)), 1, 1, 1, 1, 0, 0,
+                               round >= 8);
+        append(a, pdu);
+        emit_segment(a, pdu.size() - tail);
+        other_beats(others[round % 7], 101 + round % 7, rand_range(1, 3));
+        emit_segment(a, streams[a].size());
+      end
+
       // complete every command
       append(a, next_c2h(100, 64, 1, 1));
       foreach (others[i])
@@ -1845,6 +2021,12 @@ module asity_nto_tb;
       issue(m3, 202, 16384);
       wait_capsules();
       latency_probe(200);
+
+      // again with and without the header digest, the first data byte at other host offsets
+      for (int i = 1; i <= 10; i++)
+        latency_probe((i % 2) ? 200 : 202, 96 + 3 * i);
+      if (fifo_probe_bound && read_latency_count < 11)
+        fail($sformatf("the FIFO read latency was judged for %0d of the 11 probes", read_latency_count));
 
       // MSS 1448 and 8948 segments ending inside C2HData data
       append(m1, next_c2h(200, 4096));
@@ -2733,3 +2915,4 @@ module asity_nto_tb;
   end
 
 endmodule
+

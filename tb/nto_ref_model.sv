@@ -127,6 +127,14 @@ package nto_ref_model;
     bit          optional = 0;
   endclass
 
+  // A placed C2HData: the beats of its header end and of its first data byte
+  class c2h_start;
+    int              conn;
+    int              head_seq;
+    int              data_seq = -1;
+    longint unsigned first_addr;
+  endclass
+
   class tx_pdu;
     int    conn;
     bit    capsule;
@@ -165,6 +173,9 @@ package nto_ref_model;
     bit              place_ok[CONNECTIONS];
     longint unsigned place_addr[CONNECTIONS];
     int              pdu_cid[CONNECTIONS];
+    c2h_start        open_start[CONNECTIONS];
+    bit              beat_placed;
+    longint unsigned beat_last_addr;
     bit              pdu_complete[CONNECTIONS];
     cpl_entry        open_report[CONNECTIONS];
 
@@ -184,6 +195,13 @@ package nto_ref_model;
     bit [31:0]  line_written[longint unsigned];
     int         line_cid[longint unsigned];
     longint     pending_bytes;
+
+    // Where a write burst may end early: a PDU's last data byte, the last data
+    // byte of a PDU in a receive beat, and a PDU's first data byte
+    bit [31:0]  line_pdu_end[longint unsigned];
+    bit [31:0]  line_beat_end[longint unsigned];
+    bit [31:0]  line_pdu_first[longint unsigned];
+    c2h_start   start_at[longint unsigned];
 
     // Transmit source state
     bit         sqe_half;
@@ -254,8 +272,10 @@ package nto_ref_model;
         cpl_q[i].optional = 1;
       foreach (r2t_q[i])
         r2t_q[i].optional = 1;
-      foreach (line_expect[line])
+      foreach (line_expect[line]) begin
         line_optional[line] |= line_expect[line] & ~line_written[line];
+        line_beat_end[line] |= line_expect[line] & ~line_written[line];
+      end
       pending_bytes = 0;
     endfunction
 
@@ -288,6 +308,7 @@ package nto_ref_model;
       phase[c] = PH_HEAD;
       head_count[c] = 0;
       open_report[c] = null;
+      open_start[c] = null;
     endfunction
 
     function int field16(int c, int at);
@@ -350,11 +371,14 @@ package nto_ref_model;
         counter[C_RX_DROPPED]++;
         return;
       end
+      beat_placed = 0;
       for (int i = 0; i < bytes; i++) begin
         if (!conn_open[c])
           break;
         rx_byte(c, data[8*i +: 8], seq);
       end
+      if (beat_placed)
+        line_beat_end[beat_last_addr >> 5][beat_last_addr[4:0]] = 1;
     endfunction
 
     function void rx_byte(int c, u8 value, int seq);
@@ -385,7 +409,18 @@ package nto_ref_model;
         end
         PH_DATA: begin
           if (place_ok[c]) begin
-            expect_byte(place_addr[c], value, pdu_cid[c]);
+            longint unsigned addr = place_addr[c];
+            expect_byte(addr, value, pdu_cid[c]);
+            if (open_start[c] != null) begin
+              open_start[c].data_seq = seq;
+              line_pdu_first[addr >> 5][addr[4:0]] = 1;
+              start_at[addr] = open_start[c];
+              open_start[c] = null;
+            end
+            if (left[c] == 1)
+              line_pdu_end[addr >> 5][addr[4:0]] = 1;
+            beat_placed = 1;
+            beat_last_addr = addr;
             place_addr[c]++;
             placed_total++;
           end
@@ -509,8 +544,13 @@ package nto_ref_model;
           if (!place_ok[c]) begin
             counter[C_RX_PDU_ERR]++;
             push_cpl(c, ST_CTX_ERR, head_bytes(c, 8), -1, seq, seq);
-          end else
+          end else begin
             place_addr[c] = ctx_addr[cid] + datao;
+            open_start[c] = new;
+            open_start[c].conn = c;
+            open_start[c].head_seq = seq;
+            open_start[c].first_addr = place_addr[c];
+          end
           pdu_cid[c] = cid;
           pdu_complete[c] = flags[2] && flags[3];
           left[c] = int'(datal);
@@ -543,6 +583,9 @@ package nto_ref_model;
         line_expect[line] = '0;
         line_optional[line] = '0;
         line_written[line] = '0;
+        line_pdu_end[line] = '0;
+        line_beat_end[line] = '0;
+        line_pdu_first[line] = '0;
       end
       if (!(line_expect[line][lane] && !line_optional[line][lane] && !line_written[line][lane]))
         pending_bytes++;

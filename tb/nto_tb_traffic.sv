@@ -6,6 +6,13 @@ package nto_tb_traffic;
 
   typedef u8 bytes_t[$];
 
+  // The receive FIFO's read port, copied by the probe that is bound into the RTL FIFO
+  bit         fifo_probe_bound = 0;
+  bit         fifo_pop;
+  bit [7:0]   fifo_head_conn;
+  bit [5:0]   fifo_head_bytes;
+  bit [255:0] fifo_data;
+
   function automatic bytes_t random_bytes(int count);
     bytes_t bytes;
     for (int i = 0; i < count; i++)
