@@ -266,3 +266,88 @@ the top-level testbench (``+test=returns``).
      - No change. Such PDUs are limited by their input, and the interface
        says so.
      - ``workload``
+
+Clock trunk review
+------------------
+
+Run J1 missed the ``core_clk`` insertion at SS (378.8 ps against 350). Its
+trunk, from the corner pin to the first branch at the centre, took about
+150 ps against the plan's 100, through a port buffer, the scan mux, a root
+buffer and a repeater. Before the new trunk was built, its short plan had a
+review of its own, independent of its writing, made with the flow scripts,
+the plan's clock section and J1's reports to hand. The plan put the scan and ``cfg_clk``
+muxes and the divider at the centre of the ``core_clk`` registers, with one
+BUFx24 at the pin driving them over a single wide wire, and the tree builder
+building only below the muxes. The findings, T1 to T10, and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 51
+
+   * - id
+     - finding
+     - severity
+     - action
+   * - T1
+     - The saving was counted from the new root's output against J1's first
+       branch output, which are not the same point of the tree.
+     - blocking
+     - The clock report now gives insertion by segment, cell by cell from the
+       pin, and trials are compared there. The tree builder's root at the
+       centre drives three branches itself, so no extra level appears.
+   * - T2
+     - The spine's wire delay was taken from the platform's resistance and
+       could be 1.5 to 2 times higher, as J1's trunk wires suggest.
+     - blocking
+     - Judged on sign-off's parasitics after routing, not on estimates. The
+       routed spine takes 35.8 ps at SS (run K2).
+   * - T3
+     - A rule of four times the width (0.128 um) is no legal M6 or M7 width,
+       and double spacing is below the wide-wire spacing.
+     - should fix
+     - The spine's rule is 0.16 um wide with 0.08 um spacing.
+   * - T4
+     - The divider's clock pin at the far end of the spine would see a slow
+       edge, against the 60 ps clock-pin limit.
+     - should fix
+     - The divider has a BUFx4 of its own off the spine.
+   * - T5
+     - The ``cfg_clk`` tree's balance against the ``core_clk`` leaves is not
+       assured once the divider moves; core-to-cfg hold at FF had 17 ps.
+     - should fix
+     - The ``cfg_clk`` tree is rebuilt and balanced after the move as
+       before, and the divider's own loop moves with it (T10). Core-to-cfg
+       hold is read in the hold report.
+   * - T6
+     - Moving cells at the clock tree stage leaves the nets to them
+       unrepaired until later steps.
+     - should fix
+     - Kept at the clock tree stage, so that placement is unchanged. The
+       repair after the tree and the ECO see those nets, and sign-off's
+       electrical check judges them.
+   * - T7
+     - The estimate at the clock tree stage cannot judge the spine, since it
+       ignores the wide rule.
+     - should fix
+     - Trials are judged at the clock tree stage for the tree's structure
+       only, and on sign-off's parasitics for insertion.
+   * - T8
+     - If the root at the centre drove a single branch buffer, it could be
+       taken out.
+     - note
+     - It drives three, so it stays.
+   * - T9
+     - Below the first branch, larger clusters or fewer levels might be
+       cheaper.
+     - note
+     - Tried as run K1 (clusters of up to 64 sinks at a 55 ps slew): the
+       tree builder's estimate rose from 364.2 to 375.6 ps to 370.3 to
+       385.1 ps, so it was not kept.
+   * - T10
+     - Found in trial K2 rather than by the review: the divider's loop (its
+       inverter, two buffers and an AND gate back to its input) stayed at
+       the corner, so the ``cfg_clk`` mux input crossed the core twice and
+       ``cfg_clk`` reached 443 ps at SS.
+     - should fix
+     - The gates on the loop from the divider's output back to its input
+       move with it.

@@ -36,7 +36,10 @@ The first synthesis gave 148,653 cells, about three times the estimate of
 50,000, and the registers were where it went. At RTL freeze one extractor
 gives 134,216 cells, two 137,169 and three 136,964 (the synthesis record in
 ``runs/``). One extractor lands nearest the estimate, by 2%, but its replay
-would throttle the line with minimum-size PDUs, so ``HDR_EXTRACTORS`` is 2.
+would throttle the line with minimum-size PDUs, so ``HDR_EXTRACTORS`` is 2. The
+planned size is therefore the frozen synthesis, about 138,000 cells (138,004
+after the reset fix at commit b8bb58f), and the specification's 50,000 stays
+its estimate.
 
 The cell area estimate behind the first floorplan was 8,600 um2, from about
 14,000 scan flops (SDFHx1, 0.36 um2 each) and 36,000 other cells of about
@@ -585,9 +588,13 @@ Clock tree
 
 The spine reaches the block only at the southwest corner, while the contexts
 and the host-side logic sit at the east end. The ``core_clk`` tree therefore
-starts with a trunk on M6 and M7, with a non-default rule of double width and
-spacing, from the pin to the centre of the core logic, 112 + 70 = 182 um away.
-The tree builder balances everything below the trunk. Clock buffers are LVT,
+starts with a trunk from the pin to the centre of the ``core_clk`` registers,
+about 155 + 92 um away. One BUFx24 beside the pin drives that distance as a
+single wire on M6 and M7, 0.16 um wide with 0.08 um spacing, and the scan
+clock mux, the divider and the ``cfg_clk`` mux sit at its far end. Over 250 um
+that wire costs about 35 ps at SS, while a repeater costs about 30 ps of its
+own, so the trunk has no repeater. The tree builder starts at the centre and
+balances everything below the trunk. Clock buffers are LVT,
 since RVT buffers miss the cap by about 30 ps over this outline, and the
 clock wires are estimated with the RC of M5 and M6, which the platform
 otherwise overestimates. The macros' clock pins are taken off before the tree

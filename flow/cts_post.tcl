@@ -75,8 +75,10 @@ foreach item $::macro_clock_pins {
 }
 global_connect
 
-# Divider onto the root, and the cfg_clk tree built again behind it
+# Divider onto the spine, and the cfg_clk tree built again behind it
 # The new cfg_clk tree is balanced against the core_clk leaves, so that core-to-cfg paths see no offset.
+# The divider's clock pin is a register pin at the far end of the spine, whose edge there is too slow for
+# it, so it gets a buffer of its own.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {$name eq "u_clocks/u_core_mux/u_cell"} {
@@ -85,10 +87,20 @@ foreach inst [$block getInsts] {
     set cfg_root [[$inst findITerm Y] getNet]
   }
 }
+set divider_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] core_clk_divider_buf]
+$divider_buffer setLocation {*}[[[lindex $::divider_clock_pins 0] getInst] getLocation]
+$divider_buffer setPlacementStatus PLACED
+set divider_net [odb::dbNet_create $block core_clk_divider]
+$divider_net setSigType CLOCK
+unset_dont_touch [get_nets core_clk_spine]
+[$divider_buffer findITerm A] connect $core_root
+set_dont_touch [get_nets core_clk_spine]
+[$divider_buffer findITerm Y] connect $divider_net
 foreach iterm $::divider_clock_pins {
-  $iterm connect $core_root
+  $iterm connect $divider_net
 }
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [list [$cfg_root getName]]
+global_connect
+clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) -clk_nets [list [$cfg_root getName]]
 
 # Trunk rule
 # Every tree net that drives only tree cells gets double width and spacing; the leaf nets keep the

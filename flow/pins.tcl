@@ -37,7 +37,8 @@ foreach bterm [$block getBTerms] {
 
 # Clock roots at the southwest corner
 # The three clock muxes and the divider ahead of them stay in a small region at the corner, so that
-# every tree starts beside core_clk's pin and not where the scan controls would pull it.
+# placement does not pull them to the scan controls. The core and cfg muxes and the divider move to the
+# centre of the core_clk registers just before the tree is built.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block clock_roots]
