@@ -45,9 +45,14 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   close $rc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The extraction reaches the timer only through a SPEF file.
+  set spef [file rootname $::env(REPORT_TABLE)].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routing"
 } else {
-  source $platform/setRC.tcl
+  # Clock wires are estimated on the layers that the flow gives them, as the tree builder priced them.
+  source flow/rc.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
@@ -78,6 +83,7 @@ foreach clock [all_clocks] {
 # The macros hang on the register trees and count for insertion and skew, but the mean arrival that
 # the port budgets count from is that of the registers alone.
 set sinks {}
+set sink_pins {}
 set registers {}
 set register_cells {}
 foreach pin [all_registers -clock_pins] {
@@ -85,6 +91,7 @@ foreach pin [all_registers -clock_pins] {
   if {[dict exists $dividers [get_full_name $cell]]} continue
   dict set register_cells [get_full_name $cell] 1
   set arrival [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  dict set sink_pins [get_full_name $pin] $pin
   foreach clock [get_property $pin clocks] {
     dict lappend sinks [get_name $clock] $arrival
     if {![get_property $cell is_macro]} {
@@ -177,6 +184,74 @@ foreach clock {core_clk cfg_clk net_clk} {
     $earliest_pin $latest_pin $mean $spread_pin]
 }
 lappend lines {*}$notes
+
+# Insertion by segment
+# The path to each clock's latest sink, cell by cell from the pin. The trunk ends at the input of the
+# first cell behind the clock mux that drives more than one cell of the tree; below it the tree builder
+# balances.
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+proc tree_fanout {pin} {
+  set count 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] is_buffer] || [get_property [get_cells -of_objects $load] is_inverter]
+        || [string match "*_mux/u_cell" [get_full_name [get_cells -of_objects $load]]]} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach clock {core_clk cfg_clk net_clk} {
+  set latest_pin [lindex [lsort -real -index 0 [dict get $sinks $clock]] end 1]
+  set stages {}
+  set seen {}
+  set pin [dict get $sink_pins $latest_pin]
+  while {1} {
+    set driver [clock_driver $pin]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $seen [get_full_name $cell]]} break
+    dict set seen [get_full_name $cell] 1
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[lsearch [get_property $candidate clocks] [get_clocks $clock]] >= 0 || ($input eq "" &&
+          [llength [get_property $candidate clocks]])} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} break
+    set stages [linsert $stages 0 [list [get_full_name $cell] [get_property $cell ref_name] \
+      [get_property $input arrival_max_rise] [get_property $driver arrival_max_rise] [tree_fanout $driver]]]
+    set pin $input
+  }
+  set trunk_end ""
+  set below_mux [expr {[lsearch -glob $stages {*_mux/u_cell *}] < 0}]
+  foreach stage $stages {
+    if {[string match *_mux/u_cell [lindex $stage 0]]} {
+      set below_mux 1
+      continue
+    }
+    if {$below_mux && [lindex $stage 4] > 1} {
+      set trunk_end [lindex $stage 2]
+      break
+    }
+  }
+  set latest [get_property [dict get $sink_pins $latest_pin] arrival_max_rise]
+  if {$trunk_end eq ""} {
+    lappend lines [format "%s segments: no branching cell on the path to %s" $clock $latest_pin]
+  } else {
+    lappend lines [format "%s segments: pin to first branch %.1f, first branch to latest sink %.1f (%d cells on the path)" \
+      $clock $trunk_end [expr {$latest - $trunk_end}] [llength $stages]]
+  }
+  foreach stage $stages {
+    lassign $stage name master input_arrival output_arrival fanout
+    lappend lines [format "  %-38s %-20s in %6.1f  out %6.1f  tree fanout %d" $name $master $input_arrival \
+      $output_arrival $fanout]
+  }
+}
 
 set table [open $::env(REPORT_TABLE) w]
 puts $table [join $lines \n]
