@@ -162,31 +162,74 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
-# Hand-off views, one session a corner for the timing models
+# Hand-off views: the layout, one timing session a corner for the models, the SDC of each mode with
+# plain port delays, and the hold reports. The sessions read sign-off's parasitics where sign-off has run
+# on this layout, else extract the routing themselves.
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+# Logs of the sessions, and each SDC until its check has passed
+HANDOFF_LOGS ?= $(FLOW_BUILD)/logs/asap7/$(TOP)/base
 CORNER_NAMES := slow typical fast
+HANDOFF_SDC_ENV = HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_LEFS="$(SYNTH_LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+                  PLATFORM_DIR=$(PLATFORM_DIR)
 
-handoff: $(RESULTS)/6_final.gds flow/handoff.tcl constraints/handoff.sdc
-	mkdir -p $(HANDOFF)
+handoff: $(RESULTS)/6_final.gds flow/handoff.tcl constraints/handoff.sdc \
+         $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HOLD_TABLES)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(FUNC_SDC) $(HANDOFF)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/$(TOP)_shift.sdc
 	for corner in $(CORNER_NAMES); do \
+	  name=`echo $$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'`; \
+	  $(call signoff_spef,$$name); \
 	  $(ORFS) run CORNERS=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF) HANDOFF_SDC=$(CURDIR)/constraints/handoff.sdc \
+	    HANDOFF_SPEF=$${spef:+$(CURDIR)/$$spef} LOG_DIR=$(abspath $(HANDOFF_LOGS)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner > /dev/null || exit 1; \
 	done
-	cp $(RESULTS)/6_final_SS.spef $(RESULTS)/6_final_TT.spef $(RESULTS)/6_final_FF.spef $(HANDOFF)/
+	cp $(HOLD_TABLES) $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# Picture of the routed design
-picture: $(FLOW_BUILD)/route.png
+# Each SDC is written in one session and checked in another, without the sign-off helper, against the
+# worst slacks of its source constraints and those through each of its port delays.
+$(HANDOFF_LOGS)/$(TOP)_%_unchecked.sdc: $(RESULTS)/6_final.def constraints/%.sdc scripts/write_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(call signoff_spef,SS); \
+	$(HANDOFF_SDC_ENV) HANDOFF_STEP=write HANDOFF_SPEF=$$spef HANDOFF_SOURCE_SDC=constraints/$*.sdc \
+	  HANDOFF_WRITTEN_SDC=$@.new $(REPORT_RUN) scripts/write_handoff_sdc.tcl > $(@D)/7_handoff_sdc_$*_write.log 2>&1 \
+	  || { grep -h -E "FAULT|Error" $(@D)/7_handoff_sdc_$*_write.log; exit 1; }
+	mv $@.new $@
 
-$(FLOW_BUILD)/route.png: $(RESULTS)/6_final.def flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ \
-	  PICTURE_LEFS="$(filter-out %asap7_tech_1x_201209.lef,$(SYNTH_LEFS))" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+.PRECIOUS: $(HANDOFF_LOGS)/$(TOP)_%_unchecked.sdc
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_LOGS)/$(TOP)_%_unchecked.sdc
+	@mkdir -p $(@D)
+	$(call signoff_spef,SS); \
+	$(HANDOFF_SDC_ENV) HANDOFF_STEP=check HANDOFF_SPEF=$$spef HANDOFF_SOURCE_SDC=constraints/$*.sdc \
+	  HANDOFF_WRITTEN_SDC=$< $(REPORT_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/7_handoff_sdc_$*_check.log 2>&1 \
+	  || { grep -h -E "FAULT|Error|DIFFERS" $(HANDOFF_LOGS)/7_handoff_sdc_$*_check.log; exit 1; }
+	tail -1 $(HANDOFF_LOGS)/7_handoff_sdc_$*_check.log
+	cp $< $@
+
+# A hand-off SDC with one port delay 5 ps off must fail its check.
+.PHONY: handoff-sdc-case
+handoff-sdc-case: $(HANDOFF)/$(TOP)_func.sdc
+	@mkdir -p $(HANDOFF_LOGS)
+	awk '!done && /^set_input_delay -clock core_clk -max / { $$5 += 5; done = 1 } { print }' $< \
+	  > $(HANDOFF_LOGS)/handoff_sdc_case.sdc
+	! cmp -s $< $(HANDOFF_LOGS)/handoff_sdc_case.sdc
+	$(call signoff_spef,SS); \
+	$(HANDOFF_SDC_ENV) HANDOFF_STEP=check HANDOFF_SPEF=$$spef HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/handoff_sdc_case.sdc \
+	  HANDOFF_SOURCE_SDC=$(FUNC_SDC) $(REPORT_RUN) scripts/write_handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/handoff_sdc_case.log 2>&1; test $$? -eq 1
+	grep -E "DIFFERS|FAULT" $(HANDOFF_LOGS)/handoff_sdc_case.log
+
+# Picture of the floorplan and placement: cells by unit, macros, the clock trunk
+PICTURE ?= $(FLOW_BUILD)/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(RESULTS)/6_final.def scripts/picture.py
+	mkdir -p $(@D)
+	python3 scripts/picture.py $(RESULTS)/6_final.def $@ \
+	  --lef $(filter-out %asap7_tech_1x_201209.lef,$(SYNTH_LEFS)) > $(basename $@).log 2>&1
 
 # The CI stage: placement checks in both modes, the floorplan and scan targets, and a case that the
 # floorplan check must refuse
@@ -215,17 +258,33 @@ check-floorplan-case:
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_case.log 2>&1; test $$? -eq 1
 	grep FAULT $(FLOW_BUILD)/check_case.log
 
-# Full sign-off from a clean checkout: every stage to the GDS and the views, the sign-off command, then
-# the project's own reports. All of them run, and the target fails if any did. Two jobs keep the sign-off
-# command within the machine's memory at this size; its figures go into runs/signoff.csv.
-SIGNOFF_JOBS ?= 2
+# Full sign-off from a clean checkout: every stage to the GDS, then the sign-off command, and beside it,
+# once its parasitics are written, the hand-off views and the project's own reports on those parasitics.
+# All of them run, and the target fails if any did. The sign-off command's figures go into
+# runs/signoff.csv; SIGNOFF_FLAGS="--record --release" makes the same run the release run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOG := build/signoff/$(TOP).log
+SIGNOFF_REPORTS := handoff hold-report clock-report scan-sim reset-xcheck latency-check
 
-signoff: handoff
+signoff: gds
+	@mkdir -p build/signoff
+	@signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	echo "sign-off command started, log in $(SIGNOFF_LOG)"; \
+	parasitics_ready() { \
+	  for corner in SS TT FF; do \
+	    test $(SIGNOFF_SPEF_DIR)/$$corner.spef -nt $(RESULTS)/6_final.def || return 1; \
+	  done; \
+	  ls build/signoff/$(TOP)/timing/*/*/sta.tcl > /dev/null 2>&1; \
+	}; \
+	while kill -0 $$run 2> /dev/null && ! parasitics_ready; do sleep 60; done; \
+	parasitics_ready && echo "sign-off parasitics written" || echo "sign-off ended before its parasitics"; \
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for report in clock-report hold-report scan-sim reset-xcheck; do \
-	  $(MAKE) --no-print-directory $$report || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_REPORTS) > build/signoff/reports.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	tail -3 $(SIGNOFF_LOG); \
+	grep -h -E "^(Clock trees|core_clk |cfg_clk |net_clk |Hold buffers|SLVT|scan|receive latency)" \
+	  $(REPORTS)/clocks.rpt $(REPORTS)/hold_buffers.rpt $(REPORTS)/scan.rpt $(REPORTS)/latency/*.log 2> /dev/null; \
 	exit $$status
 
 # Sign-off's early checks (constraints and taps) on the placed design

@@ -6,24 +6,31 @@ two instances, one for each 200GbE port, each with its port's TCP engine
 against its west edge and the host fabric on its east side. The block's
 behaviour at its ports is specified in the *Asity-NTO interface*, and its
 floorplan, clocking and budgets in the *Asity-NTO plan*. These notes give
-what the chip must provide around it.
+what the chip must provide around each instance. Both instances use the same
+views, and each has its own clock, reset, scan and supply pins.
+
+Figures that come from a layout name the run. Run J1 is the current routed
+layout (its record is *Sign-off of run J1*), and those figures will be
+updated from the release layout.
 
 Pins and outline
 ----------------
 
-The outline and the exact pin positions are in the LEF. Pins are on M4 on the
-east and west edges and on M5 on the north edge, two tracks apart.
+The outline is 306.2 x 193.3 um (run J1), and the exact pin positions are in
+the LEF. Pins are at least two routing tracks (96 nm) apart:
 
-==========  ============================================  ====================
-edge        pins                                          neighbour
-==========  ============================================  ====================
-west        ``net_rx_*``, ``net_tx_*``, ``net_clk``,      TCP engine
-            ``net_rst_n``
-east        ``host_*``                                    host fabric
-north       ``csr_*``, ``cfg_phase``, ``cfg_rst_n``,      register master,
-            ``scan_*``                                    test controller
-southwest   ``core_clk``, ``core_rst_n``                  DPU clock spine
-==========  ============================================  ====================
+=========  =====  =====  ===============================================  ==================
+edge       layer  pins   content                                          neighbour
+=========  =====  =====  ===============================================  ==================
+west       M4     548    ``net_rx_*``, ``net_tx_*``, ``net_rst_n``, and   TCP engine
+                         ``net_clk`` 20 um above the southwest corner
+east       M4     1,187  ``host_*``                                       host fabric
+north      M5     143    ``csr_*``, ``cfg_phase``, ``cfg_rst_n``,         register master,
+                         ``scan_*``, with ``scan_clk`` 20 um from the     test controller
+                         northwest corner
+south      M5     2      ``core_clk`` and ``core_rst_n``, 10 um from the  DPU clock spine
+                         southwest corner
+=========  =====  =====  ===============================================  ==================
 
 The block routes signals on M2 to M7 and has supply straps on M8 and M9, so
 the chip routes nothing over it.
@@ -31,25 +38,47 @@ the chip routes nothing over it.
 Clocks
 ------
 
-=============  ==========  ===============================================
+=============  ==========  ================================================
 pin            frequency   source
-=============  ==========  ===============================================
-``core_clk``   1062.5 MHz  DPU clock spine, at the southwest corner
+=============  ==========  ================================================
+``core_clk``   1062.5 MHz  DPU clock spine, south edge at the southwest
+                           corner
 ``net_clk``    781.25 MHz  the TCP engine, west edge, asynchronous to
                            ``core_clk``
 ``scan_clk``   100 MHz     test controller, north edge, shift mode only
-=============  ==========  ===============================================
+=============  ==========  ================================================
 
 ``cfg_clk`` (531.25 MHz) is ``core_clk`` divided by two inside the block and
 has no pin. Its phase leaves on ``cfg_phase`` (see `Register interface`_).
 
-Port budgets count from the mean clock arrival at the block's registers, and
-the neighbour's clock is taken to arrive at its registers as ours does. The
-chip's clock tree must therefore clock the host fabric's port registers at
-the mean arrival of ``core_clk`` inside the block, and the TCP engine's port
-registers at the mean arrival of ``net_clk``, not at the block's clock pins.
-The block's Liberty views carry its insertion delay, so chip-level timing
-with them shows how far the chip's trees are from that assumption.
+The spine must deliver ``core_clk`` to the southwest pin. From there the
+block's own tree reaches its registers, and its insertion delay is what the
+chip balances the block's neighbours against. Port budgets count from the
+mean clock arrival at the block's registers, and the neighbour's clock is
+taken to arrive at its own port registers at that same time. The chip's tree
+must therefore clock the host fabric's port registers at the mean arrival of
+``core_clk`` inside the block, and the TCP engine's port registers at the
+mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
+from the pin to the registers (run J1, project clock report on sign-off's
+parasitics, without derates):
+
+=============  ============  ============  ============  =====================
+clock          SS (ps)       TT (ps)       FF (ps)       spread at SS (ps)
+=============  ============  ============  ============  =====================
+``core_clk``   366.3         280.3         232.1         349.7 to 378.8
+``cfg_clk``    375.9         275.1         219.4         368.3 to 376.4
+``net_clk``    245.0         186.8         154.3         240.1 to 268.1
+=============  ============  ============  ============  =====================
+
+For example, if the spine's edge reaches the ``core_clk`` pin at time t at
+SS, the host fabric's port registers should see it at t + 366 ps. The port
+registers of each domain lie within 30 ps of their mean at every corner (run
+J1). The Liberty views carry the insertion delay in their arcs, so
+chip-level timing with them shows how far the chip's trees are from this
+assumption.
+
+Port timing
+-----------
 
 =========================  ==========  =========  ===============================
 ports                      clock       budget     meaning
@@ -67,35 +96,65 @@ when they change right at the mean clock arrival, and its outputs do not
 change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
-Resets
-------
-
-Each of ``core_rst_n``, ``net_rst_n`` and ``cfg_rst_n`` may be asserted
-asynchronously, and a pulse of one period of its clock is enough. What a
-reset of one domain alone does at the ports is specified in the *Asity-NTO
-interface*, Resets.
-
-The host fabric's AXI4 port that the block's write master talks to must be
-reset with ``core_rst_n``. A core reset drops any burst in progress, and AXI
-expects both ends of an interface to leave reset together. A net reset alone
-never cuts a burst short, because bursts already issued complete with their
-data.
-
-The AXI4-Lite master must be reset whenever ``cfg_rst_n`` or ``core_rst_n``
-is asserted, because an access in progress then gets no response.
+The hand-off SDCs give these budgets as plain numbers against the clock edge
+at the pin. The clock arrival of run J1 at SS, at the register nearest each
+clock's mean, is added to each input delay and taken off each output delay.
+The ``cfg_clk`` delays count from that clock's own insertion at its divider
+mux, as STA counts a generated clock's delays. The first lines of each SDC
+name the layout and the arrivals used.
 
 Register interface
 ------------------
 
 The register slave runs on the internal ``cfg_clk``, and the AXI4-Lite
-master outside runs on ``core_clk``. ``cfg_phase`` is high in each core cycle
-that ends on a rising edge of ``cfg_clk``. The master changes its ``csr_*``
-outputs, and samples the block's, only on the core edges that end a cycle in
-which ``cfg_phase`` was high. For example, if ``cfg_phase`` is high in core
-cycle 10, the master drives a new ``csr_awvalid`` from the edge that ends
-cycle 10, and the block samples it on the edge that ends cycle 12. Each
-transfer thus has two core periods, of which the outside may use the
-1,035 ps budget above.
+master outside runs on ``core_clk``. ``cfg_phase`` is a ``core_clk``
+register output that is high in each core cycle that ends on a rising edge
+of ``cfg_clk``, and low while ``core_rst_n`` is asserted. The master changes
+its ``csr_*`` outputs, and samples the block's, only on the core edges that
+end a cycle in which ``cfg_phase`` was high. For example, if ``cfg_phase`` is
+high in core cycle 10, the master drives a new ``csr_awvalid`` from the edge
+that ends cycle 10, and the block samples it on the edge that ends cycle 12.
+Each transfer thus has two core periods, of which the outside may use the
+1,035 ps budget above. ``cfg_phase`` itself has the 470 ps budget of a
+``core_clk`` output, so the master must register it on the next core edge.
+
+Resets and the net clock
+------------------------
+
+``net_clk`` and ``core_clk`` are asynchronous. They meet only in the two
+FIFOs, through Gray-coded pointers and two-stage synchronized flags, so the
+chip needs no phase or frequency relation between them, and no timing
+between the TCP engine and the host fabric passes through the block.
+
+Each of ``core_rst_n``, ``net_rst_n`` and ``cfg_rst_n`` may be asserted
+asynchronously, and a pulse of one period of its clock is enough. Each is
+released on the second edge of its own clock after the pin rises. What a
+reset of one domain alone does (the *Asity-NTO interface*, Resets, gives it
+in full):
+
+==============  ==============================================================
+reset alone     effect
+==============  ==============================================================
+``core_rst_n``  The core side drops every beat in flight, closes every
+                connection and loses queued completions and R2Ts. The
+                registers clear, ``cfg_clk`` stops and ``cfg_phase`` is low.
+                Both FIFOs empty, and the net side holds ``net_rx_ready`` and
+                ``net_tx_valid`` low until they have. The AXI4 master drops
+                any burst in progress.
+``net_rst_n``   Both FIFOs empty, every connection is closed and the transmit
+                builder is aborted. Bursts already in the write buffer still
+                complete with their data, and queued completions and R2Ts
+                are still presented. ``host_sqe_ready`` and
+                ``host_txd_ready`` stay low until the FIFOs have emptied.
+``cfg_rst_n``   Only the AXI4-Lite slave resets, and an access in progress
+                gets no response. Registers and traffic are unaffected.
+==============  ==============================================================
+
+The host fabric's AXI4 port that the block's write master talks to must be
+reset with ``core_rst_n``, because a core reset drops any burst in progress
+and AXI expects both ends of an interface to leave reset together. The
+AXI4-Lite master must be reset whenever ``cfg_rst_n`` or ``core_rst_n`` is
+asserted, because an access in progress then gets no response.
 
 Scan
 ----
@@ -114,47 +173,84 @@ port                width  direction  use
 ==================  =====  =========  =======================================
 
 The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
-tied low, and ``scan_out`` is constant low. In ``shift`` both are high, every
-scan register runs on ``scan_clk``, and ``scan_in[i]`` feeds chain ``i``,
-which ends on ``scan_out[i]``. The 16 chains have one even length, which is
-set after the first synthesis. Every stage inverts, but an even chain returns
-its input's polarity, so a pattern shifted in comes out unchanged after as
-many ``scan_clk`` cycles as the chain length. Only shift is timed, and the
-block has no timed capture mode. The synchronizers, the clock divider and a few
-leftover registers are not in any chain, and the shift test lists them.
+tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
+``shift`` both are high, every scan register runs on ``scan_clk``, and
+``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
+chains are 1,826 registers each (run J1). Every stage inverts, but an even
+chain returns its input's polarity, so a pattern shifted in comes out
+unchanged after as many ``scan_clk`` cycles as the chain length.
+
+The ``cfg_clk`` divider register sits on ``core_clk`` ahead of the clock
+muxes, so in shift the tester must drive ``core_clk`` with the scan clock or
+hold it still. Shift timing assumes the same clock on both pins. Only shift
+is timed, and the block has no timed capture mode. The synchronizers, the
+divider and a few leftover registers are not in any chain, and the shift
+test lists them.
 
 Power
 -----
 
-The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps. The chip's
-grid must reach them along their length.
+The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 28 of each,
+1.6 um wide, alternating at a pitch of 10.8 um and running north to south
+over the whole core. The chip's grid must join every strap along its length.
 
-The block keeps its own static drop within 2% of the supply on each rail,
-counted from its M9 pins, with the power derived in the *Asity-NTO plan*,
-Power grid and IR drop. That drop adds to the drop of the chip's grid up to
-those pins, so the chip's share of the chip-level limit must leave room for
-the block's 2%. Both instances draw their own current.
+At the workload of the testbench, the block draws 206.7 mW at TT (run J1,
+sign-off's power, with the macros at their stated power), about 295 mA at
+0.7 V, and each instance draws its own. With ideal supplies at its M9 pins,
+its own static drop is 1.53% on VDD and 1.50% on VSS (10.7 and 10.5 mV,
+run J1), against the 2% that the *Asity-NTO plan* allows it. The drop of the
+chip's grid up to those pins adds to the block's, so the chip's share of the
+chip-level limit must leave room for the block's 2%.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database:
+``make handoff`` builds the views from the routed database into
+``build/handoff``. Each timing view is written in a session of its own
+corner, on sign-off's parasitics of the same layout.
 
-=========  ==================================================================
-view       content
-=========  ==================================================================
-GDS        the merged layout of the block, macros included
-LEF        outline, pins, routing obstructions and the M9 supply pins
-Liberty    timing of the block at SS, TT and FF, each corner written on its
-           own
-netlist    the routed Verilog netlist
-SPEF       parasitics extracted from the routed block
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ==================================================================
+=============  ==============================================================
+view           content
+=============  ==============================================================
+GDS            the layout of the block with the cell layouts merged, and the
+               macros as empty cells of their names
+LEF            outline, pins, routing obstructions and the M9 supply pins
+Liberty        timing of the block at SS, TT and FF in ``func``, each corner
+               written on its own
+netlist        the routed Verilog netlist
+SPEF           the block's parasitics at SS, TT and FF, which are alike,
+               since ASAP7 has one set of RC rules
+SDC            constraints of the ``func`` and ``shift`` modes, with plain
+               port delays of the layout at SS
+hold reports   hold buffers against cell area, and hold slack by corner, mode
+               and class
+=============  ==============================================================
+
+The views leave out:
+
+- Scan timing. The Liberty models are of ``func`` only, so ``scan_clk`` has
+  no arcs, and shift is timed with the SDC of that mode.
+- ``cfg_clk`` as a clock. The ``csr_*`` arcs are related to ``core_clk``,
+  and the every-other-edge rule of `Register interface`_ is not in them.
+- OCV. The Liberty models carry no derates, so the chip's own derates must
+  cover the block's arcs. Their setup arcs were also up to 23 ps lower than
+  the block's own timing at SS (run J1, *Asity-NTO*, Hand-off views), so
+  chip-level setup at the block's inputs needs about 40 ps of margin over
+  them until that is explained.
+- Power. The Liberty models hold no power, and there is no current map for
+  a chip-level drop analysis.
+- Antenna figures. The LEF has none, so the chip's antenna repair does not
+  see the gates behind the block's inputs. A check on the merged GDS does.
+- Macro layouts. The kit's ``fakeram`` and ``fakeregfile`` macros come with
+  no layout, so the 13 macros stand in the GDS as empty cells of their names,
+  which the chip's merge must fill.
+- Exact macro timing. The 13 SRAM macros have typical views only, so every
+  figure that passes through them is an estimate at SS and FF.
+- The TT and FF port delays. The SDCs hold the arrivals of SS.
 
 Sign-off state
 --------------
 
 The block is not signed off yet, and the views are those of the best routed
-database so far. See the README for the current state, the open items with
-their figures, and the make targets that build each view.
+database so far (run J1). See the README for the current state and the open
+items with their figures.

@@ -57,6 +57,10 @@ if {$session} {
     close $rc
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The extraction reaches the timer only through a SPEF file.
+    set spef [file rootname $::env(REPORT_TABLE)].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from the routing"
   } else {
     source $platform/setRC.tcl
@@ -108,13 +112,13 @@ if {$session} {
       set slack [get_property $path slack]
       if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
         dict set worst $class $slack
-        dict set worst_path $class "[get_full_name [get_property $path startpoint]] to\
-          [get_full_name [get_property $path endpoint]]"
+        dict set worst_path $class [list [get_full_name [get_property $path startpoint]] \
+                                         [get_full_name [get_property $path endpoint]]]
       }
     }
   }
-  dict for {class path} $worst_path {
-    puts [format "Worst %s path: %s, %.1f ps" $class $path [dict get $worst $class]]
+  dict for {class ends} $worst_path {
+    puts [format "Worst %s path: %s to %s, %.1f ps" $class {*}$ends [dict get $worst $class]]
   }
 
   # Hold buffers, each given the class of the paths it delays
@@ -186,6 +190,9 @@ if {$session} {
   set table [open $::env(REPORT_TABLE) w]
   puts $table "parasitics $parasitics"
   puts $table [join $rows \n]
+  dict for {class ends} $worst_path {
+    puts $table [list path $corner $mode $class {*}$ends]
+  }
   close $table
   puts [join $rows \n]
   exit [expr {$misses > 0}]
@@ -229,15 +236,20 @@ if {$buffer_share > 10.0} {
 if {$slvt_share > 35.0} {
   lappend misses SLVT
 }
-set lines [list "Hold closure of $::env(REPORT_DEF)" "" \
+
+# Hold buffers, and the summary of every session with the worst path of each class
+set generator "Written by scripts/report_hold.tcl (make hold-report) from $::env(REPORT_DEF)"
+set buffer_lines [list $generator "" \
   [format "Standard cells     %d cells, %.1f um2" $cells $cell_area] \
   [format "Hold buffers       %d cells, %.1f um2, %.2f%% of standard-cell area (limit 10%%)  %s" \
      $buffers $buffer_area $buffer_share [expr {"hold buffers" in $misses ? "MISS" : "met"}]] \
   [format "SLVT cells         %d, %.2f%% of cells (limit 35%%)  %s" \
      $slvt_cells $slvt_share [expr {"SLVT" in $misses ? "MISS" : "met"}]] \
-  [format "Utilization        %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $placed_area / $core_area}]] \
-  "" \
+  [format "Utilization        %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $placed_area / $core_area}]]]
+
+set lines [list $generator "" \
   [format "%-6s %-6s %-14s %10s %8s %10s  %s" corner mode class "slack ps" buffers "area um2" result]]
+set paths {}
 set sources {}
 foreach fragment $::env(REPORT_FRAGMENTS) {
   set file [open $fragment]
@@ -246,20 +258,27 @@ foreach fragment $::env(REPORT_FRAGMENTS) {
   foreach row $rows {
     if {[regexp {^parasitics (.*)$} $row -> source]} {
       lappend sources $source
+    } elseif {[lindex $row 0] eq "path"} {
+      lassign $row - session_corner session_mode class start end
+      lappend paths [format "%-6s %-6s %-14s %s\n%29s to %s" $session_corner $session_mode $class $start "" $end]
     } else {
       lappend lines $row
-    }
-    if {[string match *MISS* $row]} {
-      lappend misses [join [lrange $row 0 2]]
+      if {[string match *MISS* $row]} {
+        lappend misses [join [lrange $row 0 2]]
+      }
     }
   }
 }
+lappend lines "" "Worst path of each class, from its start to its end point" "" {*}$paths
 lappend lines "" "Parasitics: [join [lsort -unique $sources] {, }]. Timed with the constraints' OCV derates."
 
-set table [open $::env(REPORT_TABLE) w]
-puts $table [join $lines \n]
-close $table
-puts [join $lines \n]
+foreach {variable content} [list REPORT_BUFFERS $buffer_lines REPORT_SUMMARY $lines] {
+  set table [open $::env($variable) w]
+  puts $table [join $content \n]
+  close $table
+  puts [join $content \n]
+  puts ""
+}
 if {[llength $misses]} {
   puts "Hold targets missed: [join $misses {, }]"
   exit 1

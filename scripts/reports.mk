@@ -22,7 +22,7 @@ SIGNOFF_SPEF_DIR = build/signoff/$(TOP)/parasitics
 signoff_spef = spef=$(SIGNOFF_SPEF_DIR)/$(1).spef; test -f $$spef -a $$spef -nt $(TREE_DEF) || spef=
 
 .PHONY: clock-report hold-report scan-sim reset-xcheck
-.PHONY: report-cases clock-report-case hold-report-case scan-sim-case reset-xcheck-case
+.PHONY: report-cases clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check latency-check-case
 
 # Clock trees, one session for each corner
 
@@ -41,15 +41,36 @@ $(REPORTS)/clocks/%.rpt: $$(TREE_DEF) $$(FUNC_SDC) scripts/report_clocks.tcl
 	  REPORT_SDC=$(FUNC_SDC) REPORT_TABLE=$@ \
 	  $(REPORT_RUN) scripts/report_clocks.tcl > $(@:.rpt=.log) 2>&1 || grep -q MISS $@
 
-# Hold, one session for each corner and mode, then the summary with the areas
+# Hold, one session for each corner and mode, then two tables: the hold buffers' share of the cell
+# area, and the summary of every session with the worst path of each class
 
 HOLD_SESSIONS := $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(corner)_$(mode)))
+HOLD_TABLES := $(REPORTS)/hold_buffers.rpt $(REPORTS)/hold_summary.rpt
 
-hold-report: $(foreach session,$(HOLD_SESSIONS),$(REPORTS)/hold/$(session).rpt)
-	rm -f $(REPORTS)/hold.rpt
-	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) REPORT_FRAGMENTS="$^" REPORT_TABLE=$(REPORTS)/hold.rpt \
-	  $(REPORT_RUN) scripts/report_hold.tcl > $(REPORTS)/hold.log 2>&1; \
-	  status=$$?; cat $(REPORTS)/hold.rpt; exit $$status
+hold-report: $(HOLD_TABLES)
+	cat $(HOLD_TABLES) | tee $(REPORTS)/hold.rpt
+	! grep -q MISS $(HOLD_TABLES)
+
+# A summary that misses a target still writes its tables, and only a missing table stops make.
+$(HOLD_TABLES) &: $(foreach session,$(HOLD_SESSIONS),$(REPORTS)/hold/$(session).rpt)
+	rm -f $(HOLD_TABLES)
+	$(REPORT_ENV) REPORT_DEF=$(TREE_DEF) REPORT_FRAGMENTS="$^" \
+	  REPORT_BUFFERS=$(REPORTS)/hold_buffers.rpt REPORT_SUMMARY=$(REPORTS)/hold_summary.rpt \
+	  $(REPORT_RUN) scripts/report_hold.tcl > $(REPORTS)/hold.log 2>&1 || grep -q MISS $(HOLD_TABLES)
+
+# Copies for the run records, whose first line names the run (make hold-records RUN=J1). They must
+# cover every corner and mode.
+.PHONY: hold-records
+hold-records: $(HOLD_TABLES)
+	@test -n "$(RUN)" || { echo "Name the run: make hold-records RUN=..."; exit 1; }
+	for session in SS_func SS_shift TT_func TT_shift FF_func FF_shift; do \
+	  grep -q -E "^$${session%_*} +$${session#*_} " $(REPORTS)/hold_summary.rpt \
+	    || { echo "$(REPORTS)/hold_summary.rpt lacks $$session"; exit 1; }; \
+	done
+	for table in buffers summary; do \
+	  sed '1s/$$/, run $(RUN)/' $(REPORTS)/hold_$$table.rpt > runs/hold_$$table.rpt; \
+	done
+	head -1 runs/hold_buffers.rpt runs/hold_summary.rpt
 
 $(REPORTS)/hold/%.rpt: $$(TREE_DEF) $$(FUNC_SDC) $$(SHIFT_SDC) scripts/report_hold.tcl
 	@test -n "$(TREE_DEF)" || $(NO_TREE)
@@ -102,7 +123,7 @@ $(XCHECK)/cells_%.v: $$(KIT_CELLS)
 
 CASES := $(REPORTS)/cases
 
-report-cases: clock-report-case hold-report-case scan-sim-case reset-xcheck-case
+report-cases: clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check-case
 
 clock-report-case:
 	@test -n "$(TREE_DEF)" || $(NO_TREE)
@@ -137,3 +158,31 @@ reset-xcheck-case: $$(SYNTH_NETLIST) $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v
 	$(FOUR_STATE_SIM) reset_xcheck_tb $(CASES)/undriven_cpl_valid.v $(XCHECK)/cells_L.v $(XCHECK)/cells_SL.v \
 	  $(XCHECK_FILES) > $(CASES)/reset_xcheck.log 2>&1; test $$? -eq 1
 	grep "^host_cpl_valid unknown" $(CASES)/reset_xcheck.log
+
+# Receive latency from the FIFO read, on the RTL
+# The sign-off command's bench may not reach inside the design, so the probe that sees the receive
+# FIFO's read joins the testbench's file list here only. Each run must pass and judge the latency.
+LATENCY := $(REPORTS)/latency
+LATENCY_FILES = $(RTL_FILES) $(wildcard models/*.v) $(KIT_CELLS) tb/nto_ref_model.sv tb/nto_tb_traffic.sv \
+                tb/asity_nto_tb.sv
+LATENCY_PROBE := tests/cases/nto_rx_read_probe.sv
+LATENCY_RUNS := workload mss
+
+latency-check:
+	@mkdir -p $(LATENCY)
+	@status=0; \
+	for run in $(LATENCY_RUNS); do \
+	  $(FOUR_STATE_SIM) asity_nto_tb $(LATENCY_FILES) $(LATENCY_PROBE) +test=$$run > $(LATENCY)/$$run.log 2>&1 \
+	    || status=1; \
+	  grep -q "BENCH PASS" $(LATENCY)/$$run.log || status=1; \
+	  grep -q "from the FIFO read: [0-9]* C2HData judged" $(LATENCY)/$$run.log || status=1; \
+	  echo "$$run:"; grep -h -E "receive latency|latency from net|BENCH" $(LATENCY)/$$run.log; \
+	done; \
+	exit $$status
+
+# Without the probe, mss must fail it
+latency-check-case:
+	@mkdir -p $(CASES)
+	$(MAKE) --no-print-directory latency-check LATENCY=$(CASES)/latency LATENCY_RUNS=mss LATENCY_PROBE= \
+	  > $(CASES)/latency.log 2>&1; test $$? -ne 0
+	tail -3 $(CASES)/latency.log
