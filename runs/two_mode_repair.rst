@@ -17,7 +17,8 @@ drives some scan links through a pair of inverters, which the scan check did not
 now follows inverter pairs and refuses a link behind an odd number of them (its bad case adds a lone
 inverter to chain 3). ``flow/place_repair.tcl`` repairs setup only, on the legal placement, and its
 result becomes ``3_place.odb``. On RTL b8bb58f the placed design goes from -166.0 ps to +45.2 ps (TNS
-0), its 16 chains keep 1,826 flops each, and eqcheck proves the placed netlist equal to the RTL.
+0), its 16 chains keep 1,826 flops each, and the equivalence proof finds the placed netlist equal to
+the RTL.
 
 The scan clock beside the functional clocks (H, I1, I2, I3)
 -----------------------------------------------------------
