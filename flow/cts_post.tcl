@@ -135,6 +135,37 @@ while {[llength $pending]} {
 }
 puts "Clock tree: $trunk trunk nets under the rule clock_trunk"
 
+# Delay ahead of the net reset synchronizer
+# In shift mode scan_clk reaches the net_clk tree and the core_clk tree through muxes beside each other,
+# and both trees are about as deep below their muxes, so the synchronizer's clock comes at the scan
+# clock's mean arrival, which the reset pin's timing counts from. Its removal check then fails (-59 ps at
+# SS on trial K2). Six buffers ahead of its set pins hold the deassertion back for it.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[string match {u_clocks/u_net_reset/u_stage[12]} [string map {\\ {}} [$inst getName]]]} {
+    lappend reset_pins [$inst findITerm SETN]
+  }
+}
+set reset_net [[lindex $reset_pins 0] getNet]
+foreach iterm $reset_pins {
+  $iterm disconnect
+}
+lassign [[[lindex $reset_pins 0] getInst] getLocation] reset_x reset_y
+for {set stage 0} {$stage < 6} {incr stage} {
+  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] net_reset_delay_$stage]
+  $delay setLocation $reset_x $reset_y
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $reset_net
+  set reset_net [odb::dbNet_create $block net_reset_delay_$stage]
+  [$delay findITerm Y] connect $reset_net
+}
+foreach iterm $reset_pins {
+  $iterm connect $reset_net
+}
+global_connect
+set_dont_touch [get_cells net_reset_delay_*]
+puts "Reset: [llength $reset_pins] set pins of the net reset synchronizer behind six buffers"
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
