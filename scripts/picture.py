@@ -144,13 +144,15 @@ def assign_units(design):
 
 
 def trunk_nets(design):
-    """Clock nets above the leaf buffers: the core_clk port's net and every net that drives a tree buffer."""
+    """Clock nets above the leaf buffers: the core_clk port's net, the spine from its buffer to the muxes,
+    and every net that drives a tree buffer."""
     trunk = set()
     for net, connections in design["nets"].items():
         if net not in design["clock_nets"]:
             continue
         for instance, pin in connections:
-            if (instance == "PIN" and pin == "core_clk") or (instance.startswith("clkbuf_") and pin == "A"):
+            if ((instance == "PIN" and pin == "core_clk") or instance == "core_clk_spine_buf"
+                    or (instance.startswith("clkbuf_") and pin == "A")):
                 trunk.add(net)
     return trunk
 
