@@ -135,5 +135,39 @@ spare hold cells on paths into a later tree. Trial J2 (the flow of 8f31e3c with 
 off, stopped at the ECO stage and not kept) showed that this delay falls on the first ``cfg_clk``
 tree, which the flow builds again behind the divider in any case. ``core_clk`` came out the same,
 363.1 to 374.5 ps at the builder's own estimate against 364.2 to 375.6 ps on J1
-(``tools/excerpts/tree_wait.txt``). So the tree's depth itself is what is late, and fewer or faster
-trunk levels are the next step. No run has tried them yet.
+(``tools/excerpts/tree_wait.txt``). So the tree's depth itself is what is late. Runs K1 to K4
+(``clock_spine.rst``) take it on.
+
+By segment, on the path to ``u_place/s2_count_pdu_err_q[1]``, from the same session with the
+constraints' derates (nominal insertion 378.8 ps, derated 397.8 ps)::
+
+  core_clk (in)                        6.3
+  clkbuf_0_core_clk      BUFx24       33.8   port buffer
+  u_clocks/u_core_mux    AO22x2       64.3   scan mux
+  clkbuf_0__030446_      BUFx24       96.1   root, at the corner
+  clkbuf_2_0_0__030446_  BUFx16f     146.2   repeater, fanout 1
+  clkbuf_3_0_0__030446_  BUFx16f     190.2   first branch, fanout 3 (input at 155.5)
+  clkbuf_4_2_0__030446_  BUFx16f     240.8   fanout 2
+  clkbuf_5_5_0__030446_  BUFx16f     288.2   fanout 8
+  clkbuf_6_31__f__030446_ BUFx16f    342.3   fanout 14
+  clkbuf_leaf_411__030446_ BUFx12    393.9   leaf, 45 registers
+  register clock pin                 397.8
+
+From the pin to the first branch that is 155.5 ps with derates (about 148 ps nominal, against the
+plan's 100 ps for the trunk) and 242 ps below it (about 231 ps nominal, against 250 ps).
+
+Worst paths
+-----------
+
+``scripts/signoff_paths.py`` on this run's reports (slack in ns, clock arrivals at the registers'
+clock pins)::
+
+  func setup at SS: slack +0.0156, host_cpl_ready (input, core_clk) to u_place/u_cpl/data_q[108]
+    launch: reference pin u_place/u_axi/u_words/entries_q[284]/CLK at 0.3848
+    capture: u_place/u_cpl/data_q[108]/CLK at 1.2721 (edge 0.9412)
+  func hold at FF: slack +0.0045, u_place/s2_hdr_status_q[7] to u_place/u_cpl/u_queue/entries_q[224]
+    launch: 0.2066, capture: 0.2527
+  shift setup at SS: slack +4.1976, scan_lockup_15_0 (latch, falling edge at 5.0) to
+    u_tx_fifo/out_side_q[14], launch 5.4756, capture 10.2895
+  shift hold at FF: slack +0.0045, the same pair as func hold, launch 0.2428, capture 0.2933
+
