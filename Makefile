@@ -24,7 +24,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco finish gds handoff picture early signoff ci-place \
+.PHONY: all synth floorplan place cts grt route eco finish gds handoff picture early signoff release ci-place \
         check-floorplan-case FORCE
 all: gds
 
@@ -261,7 +261,8 @@ check-floorplan-case:
 # Full sign-off from a clean checkout: every stage to the GDS, then the sign-off command, and beside it,
 # once its parasitics are written, the hand-off views and the project's own reports on those parasitics.
 # All of them run, and the target fails if any did. The sign-off command's figures go into
-# runs/signoff.csv; SIGNOFF_FLAGS="--record --release" makes the same run the release run.
+# runs/signoff.csv, which a release run then compares with, so make release comes after the record of
+# the same layout is committed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff/$(TOP).log
@@ -286,6 +287,9 @@ signoff: gds
 	grep -h -E "^(Clock trees|core_clk |cfg_clk |net_clk |Hold buffers|SLVT|scan|receive latency)" \
 	  $(REPORTS)/clocks.rpt $(REPORTS)/hold_buffers.rpt $(REPORTS)/scan.rpt $(REPORTS)/latency/*.log 2> /dev/null; \
 	exit $$status
+
+release: gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 # Sign-off's early checks (constraints and taps) on the placed design
 early: $(FLOW_BUILD)/place_checks.ok
