@@ -156,7 +156,7 @@ for {set stage 0} {$stage < 6} {incr stage} {
   $delay setLocation $reset_x $reset_y
   $delay setPlacementStatus PLACED
   [$delay findITerm A] connect $reset_net
-  set reset_net [odb::dbNet_create $block net_reset_delay_$stage]
+  set reset_net [odb::dbNet_create $block net_reset_delayed_$stage]
   [$delay findITerm Y] connect $reset_net
 }
 foreach iterm $reset_pins {
