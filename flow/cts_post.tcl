@@ -139,14 +139,24 @@ puts "Clock tree: $trunk trunk nets under the rule clock_trunk"
 # In shift mode scan_clk reaches the net_clk tree and the core_clk tree through muxes beside each other,
 # and both trees are about as deep below their muxes, so the synchronizer's clock comes at the scan
 # clock's mean arrival, which the reset pin's timing counts from. Its removal check then fails (-59 ps at
-# SS on trial K2). Six buffers ahead of its set pins hold the deassertion back for it.
-set reset_pins {}
+# SS on trial K2). Six buffers ahead of its reset pins hold the deassertion back for it.
+# The reset reaches the first stage's RESETN and the second stage's SETN; the first stage's SETN is
+# tied high.
 foreach inst [$block getInsts] {
-  if {[string match {u_clocks/u_net_reset/u_stage[12]} [string map {\\ {}} [$inst getName]]]} {
-    lappend reset_pins [$inst findITerm SETN]
+  if {[string map {\\ {}} [$inst getName]] eq "u_clocks/u_net_reset/u_stage2"} {
+    set reset_net [[$inst findITerm SETN] getNet]
   }
 }
-set reset_net [[lindex $reset_pins 0] getNet]
+set reset_pins {}
+foreach iterm [$reset_net getITerms] {
+  if {[string match {u_clocks/u_net_reset/u_stage[12]} [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend reset_pins $iterm
+  }
+}
+set reset_names [lsort [lmap iterm $reset_pins {string cat [string map {\\ {}} [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]}]]
+if {$reset_names ne {u_clocks/u_net_reset/u_stage1/RESETN u_clocks/u_net_reset/u_stage2/SETN}} {
+  error "Reset: the net reset synchronizer's reset net reaches $reset_names"
+}
 foreach iterm $reset_pins {
   $iterm disconnect
 }
@@ -164,7 +174,7 @@ foreach iterm $reset_pins {
 }
 global_connect
 set_dont_touch [get_cells net_reset_delay_*]
-puts "Reset: [llength $reset_pins] set pins of the net reset synchronizer behind six buffers"
+puts "Reset: $reset_names behind six buffers"
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
