@@ -83,6 +83,16 @@ if {[slack_ps max] >= 0 && [slack_ps min] >= 0 && ![llength $missing]} {
   if {[slack_ps max] < 0 || [slack_ps min] < 0} {
     repair_timing_helper
   }
+
+  # Hold repair can put its cell on a port's net ahead of the port buffer, and that port then gets a
+  # buffer of its own again.
+  foreach item [unbuffered_inputs $block] {
+    lassign $item port net
+    regsub -all {[^A-Za-z0-9_]} $port _ name
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer_repaired_$name -net_name port_net_repaired_$name
+    puts "ECO: port buffer on $port again after the repair"
+  }
   detailed_placement
 
   # Wires of every net at a new, resized or moved cell go, so that the router lays them again
