@@ -26,10 +26,21 @@ I2     b8bb58f                    clock tree  \         \         -136.9     \  
 I3     b8bb58f                    GDS         +12.0     0         +2.7       66        0      23,711      `two_mode_repair.rst`_
 J1     b8bb58f                    GDS         +9.5      0         +3.3       79        0      23,366      `grid_and_clock_pins.rst`_
 J2     b8bb58f                    clock tree  \         \         \          \         \      \           `signoff_j1.rst`_
+K1     b8bb58f                    clock tree  \         \         \          \         \      \           `clock_spine.rst`_
+K2     b8bb58f                    GDS         +3.8      0         +2.2       70        0      \           `clock_spine.rst`_
+K2b    b8bb58f                    GDS         +3.5      0         +1.7       63        0      \           `clock_spine.rst`_
+K3     b8bb58f                    GDS         +1.7      0         +8.8       58        0      \           `clock_spine.rst`_
+K4     b8bb58f                    GDS         +15.4     0         +8.3       75        0      \           `clock_spine.rst`_
+K5     b8bb58f                    GDS         +15.4     0         +8.3       75        0      \           `clock_spine.rst`_
+K6     b8bb58f                    GDS         +5.8      0         +8.8       56        0      \           `release_1.0.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
-second (`signoff_i3.rst`_). J1 (flow of abc0121) is the one handed to sign-off now (`signoff_j1.rst`_). G is a placement alone, with the setup repair before the tree;
+second (`signoff_i3.rst`_). J1 (flow of abc0121) was the third (`signoff_j1.rst`_). K6 (flow of f64a939) is
+the layout of release 1.0 (`release_1.0.rst`_); its area is in that record. The records of J1 and K6
+give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
+the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
+kept. G is a placement alone, with the setup repair before the tree;
 its slack is the CI placement check's. The area of H and I3 is before the ECO stage's port buffers; that of J1 is after them, from the
 project's hold report.
 
@@ -41,3 +52,5 @@ project's hold report.
 .. _signoff_i3.rst: signoff_i3.rst
 .. _grid_and_clock_pins.rst: grid_and_clock_pins.rst
 .. _signoff_j1.rst: signoff_j1.rst
+.. _clock_spine.rst: clock_spine.rst
+.. _release_1.0.rst: release_1.0.rst

@@ -1,4 +1,4 @@
-Clock spine (runs K1 to K4)
+Clock spine (runs K1 to K6)
 ===========================
 
 Run J1 met every sign-off check but one project target: ``core_clk`` reached
@@ -32,9 +32,25 @@ removal check in shift mode at the net reset synchronizer (below).
 
 K2b moved the divider's loop with it. K3 added a BUFx12 at the ``scan_clk``
 pin, since that net now runs to the centre as well, and its slew at the
-``cfg_clk`` mux reached 297 ps at SS against the library's 320 ps on K2. K4,
-the layout handed to sign-off, puts six buffers ahead of the net reset
-synchronizer's set pins.
+``cfg_clk`` mux reached 297 ps at SS against the library's 320 ps on K2. K4
+put six buffers ahead of the net reset synchronizer. Its sign-off run
+stopped power, ir and gatesim in the netlist flattening, since a buffer and a
+net there shared a name, and was abandoned. K5 named those nets apart, but
+its project hold report read -48.4 ps in shift at SS on the first stage's
+RESETN: the script had taken both stages' SETN pins, and the first stage's
+SETN is tied high, so one of the pins it moved was a tied one, the netlist
+no longer matched the RTL there, and the first stage's reset pin kept no
+delay. That run was stopped too. K6 delays exactly
+the first stage's RESETN and the second stage's SETN, stops the flow if the
+reset net reaches any other pin set. Its ECO stage stopped once, because
+the hold repair left two ``net_rx_conn`` ports driving more than their port
+buffer, and the ECO now gives such a port its buffer again before routing.
+K6 (flow of f64a939) is the layout of release 1.0.
+
+On K4 the project's clock report, on the router's own extraction, read
+``core_clk`` at 316.4 to 332.8 ps, ``cfg_clk`` at 389.2 to 396.3 ps and
+``net_clk`` at 249.2 to 277.4 ps at SS, with skew 16.4, 7.1 and 28.2 ps and
+port spread 8.9, 1.2 and 23.1 ps.
 
 Insertion at SS
 ---------------
@@ -82,13 +98,13 @@ so the synchronizer is clocked at that mean, and the 51 ps removal time, the
 uncertainty and the derates are not covered by the input buffer alone. On J1
 the ``core_clk`` tree below its mux was 120 ps deeper than the ``net_clk``
 tree, which put the mean late enough. The flow never saw this check, since
-its constraints keep the reset pins out of the shift budgets. K4 puts six
-BUFx2 ahead of the two set pins, about 110 ps at SS and 60 ps at FF. The
+its constraints keep the reset pins out of the shift budgets. K6 puts six
+BUFx2 ahead of the two reset pins, about 110 ps at SS and 60 ps at FF. The
 reset pin has a 940 ps bound in ``func``.
 
 What was not checked
 --------------------
 
 K1, K2b and K3 were not read by sign-off. K2's sign-off run covered
-parasitics, slack, clocks and electrical only. K4's figures are in the
-release record.
+parasitics, slack, clocks and electrical only, and those of K4 and K5 were
+stopped after their first checks. K6's figures are in the release record.
