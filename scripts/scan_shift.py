@@ -262,17 +262,19 @@ def main():
             if pin in outputs[master]:
                 drivers[net] = name
 
-    # scan_mode and the buffers behind it
+    # scan_mode and the buffers and inverters behind it
     # A port buffer that the ECO stage adds stands last in the netlist, behind the buffers it drives,
-    # so the search runs until no net is added.
-    scan_mode_nets = {"scan_mode"}
+    # so the search runs until no net is added. Repair can also take scan_mode from behind an inverter
+    # pair, such as the clock muxes' select inverters, so each net keeps its polarity.
+    polarity = {"scan_mode": 0}
     grown = True
     while grown:
         grown = False
         for name, (master, pins) in instances.items():
-            if master.startswith("BUF") and pins.get("A") in scan_mode_nets and pins["Y"] not in scan_mode_nets:
-                scan_mode_nets.add(pins["Y"])
+            if master.startswith(("BUF", "INV")) and pins.get("A") in polarity and pins["Y"] not in polarity:
+                polarity[pins["Y"]] = polarity[pins["A"]] ^ master.startswith("INV")
                 grown = True
+    scan_mode_nets = {net for net, inverted in polarity.items() if not inverted}
 
     # Chains in the netlist against the chain order
     faults = []
