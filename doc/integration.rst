@@ -9,14 +9,14 @@ floorplan, clocking and budgets in the *Asity-NTO plan*. These notes give
 what the chip must provide around each instance. Both instances use the same
 views, and each has its own clock, reset, scan and supply pins.
 
-Figures that come from a layout name the run. Run J1 is the current routed
-layout (its record is *Sign-off of run J1*), and those figures will be
-updated from the release layout.
+Figures that come from a layout name the run. Run K6 is the layout of
+release 1.0 (its record is *Release 1.0*). Figures still from run J1 (its
+record is *Sign-off of run J1*) say so.
 
 Pins and outline
 ----------------
 
-The outline is 306.2 x 193.3 um (run J1), and the exact pin positions are in
+The outline is 306.2 x 193.3 um (runs J1 and K6), and the exact pin positions are in
 the LEF. Pins are at least two routing tracks (96 nm) apart:
 
 =========  =====  =====  ===============================================  ==================
@@ -51,29 +51,32 @@ pin            frequency   source
 ``cfg_clk`` (531.25 MHz) is ``core_clk`` divided by two inside the block and
 has no pin. Its phase leaves on ``cfg_phase`` (see `Register interface`_).
 
-The spine must deliver ``core_clk`` to the southwest pin. From there the
-block's own tree reaches its registers, and its insertion delay is what the
-chip balances the block's neighbours against. Port budgets count from the
+The spine must deliver ``core_clk`` to the southwest pin. Inside, one
+BUFx24 beside the pin drives a single wide wire to the centre of the
+``core_clk`` registers, where the scan clock mux, the divider and the
+``cfg_clk`` mux sit and the block's own tree starts. That tree reaches the
+registers, and its insertion delay is what the chip balances the block's
+neighbours against. Port budgets count from the
 mean clock arrival at the block's registers, and the neighbour's clock is
 taken to arrive at its own port registers at that same time. The chip's tree
 must therefore clock the host fabric's port registers at the mean arrival of
 ``core_clk`` inside the block, and the TCP engine's port registers at the
 mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
-from the pin to the registers (run J1, project clock report on sign-off's
+from the pin to the registers (run K6, project clock report on sign-off's
 parasitics, without derates):
 
 =============  ============  ============  ============  =====================
 clock          SS (ps)       TT (ps)       FF (ps)       spread at SS (ps)
 =============  ============  ============  ============  =====================
-``core_clk``   366.3         280.3         232.1         349.7 to 378.8
-``cfg_clk``    375.9         275.1         219.4         368.3 to 376.4
-``net_clk``    245.0         186.8         154.3         240.1 to 268.1
+``core_clk``   322.9         248.4         206.4         314.6 to 333.3
+``cfg_clk``    393.0         292.4         235.9         387.2 to 394.3
+``net_clk``    254.1         192.0         157.0         248.8 to 276.9
 =============  ============  ============  ============  =====================
 
 For example, if the spine's edge reaches the ``core_clk`` pin at time t at
-SS, the host fabric's port registers should see it at t + 366 ps. The port
+SS, the host fabric's port registers should see it at t + 323 ps. The port
 registers of each domain lie within 30 ps of their mean at every corner (run
-J1). The Liberty views carry the insertion delay in their arcs, so
+K6). The Liberty views carry the insertion delay in their arcs, so
 chip-level timing with them shows how far the chip's trees are from this
 assumption.
 
@@ -97,7 +100,7 @@ change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
 The hand-off SDCs give these budgets as plain numbers against the clock edge
-at the pin. The clock arrival of run J1 at SS, at the register nearest each
+at the pin. The clock arrival of run K6 at SS, at the register nearest each
 clock's mean, is added to each input delay and taken off each output delay.
 The ``cfg_clk`` delays count from that clock's own insertion at its divider
 mux, as STA counts a generated clock's delays. The first lines of each SDC
@@ -176,7 +179,7 @@ The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
 tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
 ``shift`` both are high, every scan register runs on ``scan_clk``, and
 ``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
-chains are 1,826 registers each (run J1). Every stage inverts, but an even
+chains are 1,826 registers each (runs J1 and K6). Every stage inverts, but an even
 chain returns its input's polarity, so a pattern shifted in comes out
 unchanged after as many ``scan_clk`` cycles as the chain length.
 
@@ -234,7 +237,7 @@ The views leave out:
   and the every-other-edge rule of `Register interface`_ is not in them.
 - OCV. The Liberty models carry no derates, so the chip's own derates must
   cover the block's arcs. Their setup arcs were also up to 23 ps lower than
-  the block's own timing at SS (run J1, *Asity-NTO*, Hand-off views), so
+  the block's own timing at SS (run J1, README, Hand-off views), so
   chip-level setup at the block's inputs needs about 40 ps of margin over
   them until that is explained.
 - Power. The Liberty models hold no power, and there is no current map for
@@ -251,6 +254,5 @@ The views leave out:
 Sign-off state
 --------------
 
-The block is not signed off yet, and the views are those of the best routed
-database so far (run J1). See the README for the current state and the open
-items with their figures.
+The views are those of run K6, the layout of release 1.0. The README and
+*Release 1.0* give its sign-off verdict and the items that stay open.
