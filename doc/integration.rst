@@ -197,11 +197,11 @@ The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 28 of each,
 1.6 um wide, alternating at a pitch of 10.8 um and running north to south
 over the whole core. The chip's grid must join every strap along its length.
 
-At the workload of the testbench, the block draws 206.7 mW at TT (run J1,
-sign-off's power, with the macros at their stated power), about 295 mA at
+At the workload of the testbench, the block draws 207.8 mW at TT (run K6,
+sign-off's power, with the macros at their stated power), about 297 mA at
 0.7 V, and each instance draws its own. With ideal supplies at its M9 pins,
 its own static drop is 1.53% on VDD and 1.50% on VSS (10.7 and 10.5 mV,
-run J1), against the 2% that the *Asity-NTO plan* allows it. The drop of the
+run K6), against the 2% that the *Asity-NTO plan* allows it. The drop of the
 chip's grid up to those pins adds to the block's, so the chip's share of the
 chip-level limit must leave room for the block's 2%.
 
