@@ -235,11 +235,14 @@ The views leave out:
   no arcs, and shift is timed with the SDC of that mode.
 - ``cfg_clk`` as a clock. The ``csr_*`` arcs are related to ``core_clk``,
   and the every-other-edge rule of `Register interface`_ is not in them.
-- OCV. The Liberty models carry no derates, so the chip's own derates must
-  cover the block's arcs. Their setup arcs were also up to 23 ps lower than
-  the block's own timing at SS (run J1, README, Hand-off views), so
-  chip-level setup at the block's inputs needs about 40 ps of margin over
-  them until that is explained.
+- OCV on the outputs and uncertainty on the inputs. The models' setup and
+  hold arcs carry the block's OCV derates but no clock uncertainty, and the
+  clock-to-output arcs carry no derates (README, Liberty against the block,
+  run K6). The chip must not derate the block's checks again, must cover
+  the clock-to-output arcs with its own cell derates, and must apply clock
+  uncertainty at the block's pins of at least the block's own (28.24 ps
+  setup on ``core_clk``, 56.47 ps on ``cfg_clk``, 38.4 ps on ``net_clk``,
+  8 ps hold on each).
 - Power. The Liberty models hold no power, and there is no current map for
   a chip-level drop analysis.
 - Antenna figures. The LEF has none, so the chip's antenna repair does not

@@ -1,4 +1,5 @@
-# Own sign-off reports: clock trees, hold, scan shift and reset, each written into build/reports
+# Own sign-off reports: clock trees, hold, scan shift and reset, and the SS model against the block, each
+# written into build/reports
 
 REPORTS := build/reports
 REPORT_CORNERS := SS TT FF
@@ -81,6 +82,28 @@ $(REPORTS)/hold/%.rpt: $$(TREE_DEF) $$(FUNC_SDC) $$(SHIFT_SDC) scripts/report_ho
 	  REPORT_CORNER=$(word 1,$(subst _, ,$*)) \
 	  REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc REPORT_TABLE=$@ \
 	  $(REPORT_RUN) scripts/report_hold.tcl > $(@:.rpt=.log) 2>&1 || grep -q MISS $@
+
+# Hand-off SS model against the block's own timing at a few ports of each clock, on sign-off's SS
+# parasitics and the constraints that the model was written from. The model and parasitics are
+# prerequisites only where they exist, and the layout not at all, so that this report never starts the
+# flow. A missing input is the script's FAULT.
+
+LIBERTY_PORTS := net_rx_data[0] net_tx_ready net_tx_valid net_rx_ready host_cpl_ready host_sqe_valid \
+                 host_awvalid host_cpl_valid csr_wdata[0] csr_awvalid csr_rdata[0] csr_bvalid
+LIBERTY_MODEL = $(HANDOFF)/$(TOP)_SS.lib
+
+.PHONY: liberty-compare
+liberty-compare: $(REPORTS)/liberty_compare.rpt
+
+$(REPORTS)/liberty_compare.rpt: $$(wildcard $$(LIBERTY_MODEL) $(SIGNOFF_SPEF_DIR)/SS.spef) \
+                                constraints/handoff.sdc $$(FUNC_SDC) scripts/compare_liberty.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(REPORT_ENV) REPORT_DEF=$(RESULTS)/6_final.def REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/SS.spef \
+	  REPORT_SDC=constraints/handoff.sdc REPORT_CORNER=SS REPORT_LIBERTY=$(LIBERTY_MODEL) \
+	  REPORT_PORTS="$(LIBERTY_PORTS)" REPORT_TABLE=$@ \
+	  $(REPORT_RUN) scripts/compare_liberty.tcl > $(@:.rpt=.log) 2>&1 || { grep -h FAULT $(@:.rpt=.log); rm -f $@; exit 1; }
+	cat $@
 
 # Scan shift through every chain of the stitched layout
 
