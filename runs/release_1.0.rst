@@ -1,12 +1,19 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``asity_nto`` is layout K6: RTL b8bb58f, testbench and flow of
-commit f64a939 (tag ``v1.0``). It was built by ``make signoff`` in a fresh
-clone of the repository, which rebuilt every stage to the GDS, ran the
-sign-off command in full with six jobs and ``--record``, and beside it, once
-the command's parasitics were written, built the hand-off views and ran the
-project's reports on those parasitics.
+Release 1.0 of ``asity_nto`` is commit f20c6cb (tag ``v1.0``), layout K6:
+RTL b8bb58f with the testbench and flow of commit f64a939, which f20c6cb
+leaves unchanged. Two full runs of the sign-off command judged it. The first
+was ``make signoff`` in a fresh clone at f64a939, which rebuilt every stage to
+the GDS, ran the command in full with six jobs and ``--record``, and beside
+it, once the command's parasitics were written, built the hand-off views and
+ran the project's reports on those parasitics. Its figures were committed as
+``runs/signoff.csv`` (da8f7c3). The second was the release run, ``make
+release`` (the command with ``--release``) on the same build at f20c6cb,
+which compares its figures with that record. The command takes
+``--record`` and ``--release`` only in runs of their own. Tag ``v1.0`` was
+first set on f64a939, whose committed record was still J1's, and was moved to
+f20c6cb once the release run had passed there.
 
 The clone was made at commit b21f8c8 and built to the GDS (layout K5). The
 project's hold report on K5 showed the net reset delay on the wrong pins, so
@@ -20,17 +27,74 @@ those of b21f8c8, whose inputs to those stages are the same as f64a939's.
 Verdict
 -------
 
-The sign-off command ended, after about 8,600 s (03:47 to 06:11), with::
+The release run ended, after 7,957 s (06:43 to 08:56, six jobs), with::
+
+  SIGNOFF PASS asity_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed with nothing on ``signoff/pending``. Its record check
+found all 17 figures equal to ``runs/signoff.csv`` (for example
+``hold_slack_ns`` 0.008313, recorded as 0.008313, and ``power_mw`` 207.77,
+recorded as 207.77), and ``report.json`` lists no check as not run. Its notes
+are word for word those of the record run below.
+
+The record run before it ended, after about 8,600 s (03:47 to 06:11), with::
 
   SIGNOFF PASS asity_nto: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every check passed with nothing on ``signoff/pending``, and the run wrote its
-17 figures to ``runs/signoff.csv``. ``make signoff`` itself ended with an
-error, because the project's scan shift simulation failed in it (below); the
-other reports and the hand-off views passed.
+and wrote its 17 figures to ``runs/signoff.csv``. ``make signoff`` itself
+ended with an error, because the project's scan shift simulation failed in
+it (below); the other reports and the hand-off views passed.
 
-Checks
-------
+Release run
+-----------
+
+The command's lines as each check ended (seconds from its start at 06:43)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 86 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        17 of 17 items passed, 185 s
+  PASS  design       14 of 14 items passed, 189 s
+  PASS  placement    4 of 4 items passed, 203 s
+  PASS  structure    7 of 7 items passed, 207 s
+  PASS  grid         7 of 7 items passed, 306 s
+  PASS  coverage     3 of 3 items passed, 308 s
+  PASS  crossings    6 of 6 items passed, 508 s
+  PASS  equiv        6 of 6 items passed, 1326 s
+  PASS  lvs          7 of 7 items passed, 1985 s
+  PASS  electrical   13 of 13 items passed, 2528 s
+  PASS  parasitics   3 of 3 items passed, 2539 s
+  PASS  slack        48 of 48 items passed, 2550 s
+  PASS  corners      11 of 11 items passed, 2553 s
+  PASS  power        4 of 4 items passed, 3566 s
+  PASS  macros       19 of 19 items passed, 3635 s
+  PASS  rtl          7 of 7 items passed, 3998 s
+  PASS  gatesim      24 of 24 items passed, 4003 s
+  PASS  ir           2 of 2 items passed, 4785 s
+  PASS  routing      6 of 6 items passed, 4881 s
+  PASS  drc          3 of 3 items passed, 5755 s
+  PASS  mutants      2 of 2 items passed, 5962 s
+  PASS  exceptions   3 of 3 items passed, 7952 s
+  PASS  clocks       16 of 16 items passed, 7955 s
+  PASS  constrained  19 of 19 items passed, 7955 s
+  PASS  sdc          24 of 24 items passed, 7957 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS asity_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Before the run, ``make gds`` at f20c6cb found every stage of the clone's
+build up to date, since no input of the flow differs from f64a939. A second
+fresh clone of f20c6cb rebuilt the flow from synthesis to the GDS in 22
+minutes (06:49 to 07:11, four threads), and its ``6_final.def`` and
+``6_final.odb`` equal K6's byte for byte (SHA-1 6dfb043f... and fee3c725...);
+only the GDS differs, in its time stamps.
+
+Record run
+----------
 
 The command's lines as each check ended (seconds from its start at 03:47)::
 
@@ -203,28 +267,32 @@ step                                           time
 =============================================  ===================
 synthesis to placement (fresh clone)           02:34 to 02:38
 clock tree to GDS, after the two fixes         03:21 to 03:47
-sign-off command, six jobs                     03:47 to 06:11 (about 8,600 s)
+record run, six jobs                           03:47 to 06:11 (about 8,600 s)
 project reports and hand-off, beside it        03:55 to about 04:55
+release run, six jobs (next day)               06:43 to 08:56 (7,957 s)
+fresh clone of f20c6cb, synthesis to GDS       06:49 to 07:11
 =============================================  ===================
 
 Not run, or not met
 -------------------
 
-- The release run (``make release``, the sign-off command with
-  ``--release``) has not been run. The command refuses ``--record`` and
-  ``--release`` in one run (``SIGNOFF ERROR: CI and releases compare figures
-  with the record; write it in a run of your own``, on the first attempt), so
-  a release run must follow the committed record of the same layout, and a
-  second full run of about three hours did not fit in this session.
-- The scan shift simulation failed inside this ``make signoff``, since its
-  script followed scan_mode through buffers only. Commit e5cfb50 mends the
-  script; on K6's DEF all 16 chains then shift, and its bad-input case is
-  still refused. ``make signoff`` has not been repeated with it.
-- The mutant check passes with survivors 9, 19 and 95 (``tb/README.rst``).
+- ``make signoff`` has not yet been repeated with the mended scan shift
+  script. The scan shift simulation failed inside the record run's ``make
+  signoff``, since its script followed scan_mode through buffers only.
+  Commit e5cfb50 mends the script, and on K6's DEF all 16 chains then shift
+  and its bad-input case is still refused. A repeat in the fresh clone of
+  f20c6cb was started beside the release run and stopped after 16 minutes,
+  when the two runs together left less than 5 GB of memory free; it was
+  started again once the release run was in its last checks.
+- The mutant check passes with survivors 9, 19 and 95. Mutant 95 acts only
+  on a word that the design already closes, and mutants 9 and 19 are shown to
+  change no port in the twelve runs only (``tb/README.rst``).
 - The sign-off command's own notes: drc ran on 124 of the die's 620 windows,
   and 97,946 markers in 17 rules that stock blocks break too are not judged;
   the rtl check rests 342 of 90,850 compare points on 20,000 random cycles;
   the macros have typical views only, so their paths, power and IR drop are
   estimates.
-- The Liberty views were compared with the block's own timing on J1, not on
-  K6.
+- The Liberty views' setup and hold arcs carry the block's derates and no
+  clock uncertainty (README, Liberty against the block, on K6), which the
+  chip must allow for. Two ports differ from the block's own timing by up
+  to 7.8 ps for a reason not found.
