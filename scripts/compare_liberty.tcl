@@ -21,6 +21,12 @@ foreach variable {REPORT_DEF REPORT_SPEF REPORT_SDC REPORT_LIBERTY} {
     fault "$variable: no file $::env($variable)"
   }
 }
+# A model or parasitics older than the layout belong to an earlier one
+foreach variable {REPORT_LIBERTY REPORT_SPEF} {
+  if {[file mtime $::env($variable)] < [file mtime $::env(REPORT_DEF)]} {
+    fault "$variable $::env($variable) is older than the layout $::env(REPORT_DEF)"
+  }
+}
 file delete $::env(REPORT_TABLE)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(REPORT_CORNER)
