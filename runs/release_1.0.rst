@@ -13,7 +13,11 @@ release`` (the command with ``--release``) on the same build at f20c6cb,
 which compares its figures with that record. The command takes
 ``--record`` and ``--release`` only in runs of their own. Tag ``v1.0`` was
 first set on f64a939, whose committed record was still J1's, and was moved to
-f20c6cb once the release run had passed there.
+f20c6cb once the release run had passed there. A third full run, ``make
+signoff`` in a fresh clone at d202355 (the same design and flow, with later
+documents and the Liberty comparison), repeated the record run with the
+mended scan shift script and passed with every project report
+(`make signoff repeated`_).
 
 The clone was made at commit b21f8c8 and built to the GDS (layout K5). The
 project's hold report on K5 showed the net reset delay on the wrong pins, so
@@ -259,6 +263,71 @@ polarity, and the script followed buffers only. Commit e5cfb50 has it follow
 inverter pairs too. Run on K6's DEF, all 16 chains then trace and shift, and
 the bad-input case (two flops swapped in the chain order) is still refused.
 
+make signoff repeated
+---------------------
+
+``make signoff SIGNOFF_JOBS=6`` in a fresh clone of d202355, whose flow
+inputs are those of f64a939, rebuilt every stage from synthesis to the GDS
+(09:41 to 10:05, four threads) and ran the sign-off command with
+``--record`` from 10:36 to 12:55 (8,305 s), with the hand-off views and the
+project's reports beside it. An earlier start of the command at 10:05 was
+stopped after about 30 minutes, because the clone's folder held no copy of
+the locked limits and the lock check read "nothing was compared"; the
+second start had them and the lock check passed. ``make signoff`` ended
+without an error, and the command with::
+
+  SIGNOFF PASS asity_nto: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` equal the committed record byte
+for byte. Its check lines (seconds from its start)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 81 s
+  PASS  structure    7 of 7 items passed, 153 s
+  PASS  placement    4 of 4 items passed, 167 s
+  PASS  grid         7 of 7 items passed, 213 s
+  PASS  bench        17 of 17 items passed, 214 s
+  PASS  design       14 of 14 items passed, 216 s
+  PASS  coverage     3 of 3 items passed, 317 s
+  PASS  crossings    6 of 6 items passed, 424 s
+  PASS  lvs          7 of 7 items passed, 1182 s
+  PASS  equiv        6 of 6 items passed, 1237 s
+  PASS  electrical   13 of 13 items passed, 2015 s
+  PASS  parasitics   3 of 3 items passed, 2022 s
+  PASS  slack        48 of 48 items passed, 2033 s
+  PASS  corners      11 of 11 items passed, 2034 s
+  PASS  macros       19 of 19 items passed, 2330 s
+  PASS  power        4 of 4 items passed, 3432 s
+  PASS  rtl          7 of 7 items passed, 3438 s
+  PASS  gatesim      24 of 24 items passed, 3607 s
+  PASS  ir           2 of 2 items passed, 3969 s
+  PASS  routing      6 of 6 items passed, 4948 s
+  PASS  drc          3 of 3 items passed, 5659 s
+  PASS  mutants      2 of 2 items passed, 5904 s
+  PASS  exceptions   3 of 3 items passed, 8268 s
+  PASS  constrained  19 of 19 items passed, 8270 s
+  PASS  clocks       16 of 16 items passed, 8270 s
+  PASS  sdc          24 of 24 items passed, 8273 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Its notes are those of the record run. The project's reports beside it all
+passed, and their figures equal the ones above and in the README: the clock
+report (``core_clk`` 314.6 to 333.3 ps at SS, skew 18.8, 7.1 and 28.1 ps,
+port spread 10.4, 1.2 and 22.9 ps), the hold report (2.03%, 5,666 cells,
+470.7 um2, SLVT 0%; both reports equal ``runs/hold_buffers.rpt`` and
+``runs/hold_summary.rpt`` but for the run name in their first line), the
+scan shift simulation (16 chains of 1,826, each 1,843 bits checked, 0
+wrong), the four-state reset check (14,574 samples, RTL and netlist), the
+latency check (11 to 12 cycles) and both hand-off SDC checks. ``make
+liberty-compare`` on that build afterwards (9 min 42 s) wrote the table of
+the README's *Liberty against the block* figure for figure.
+
 Run times
 ---------
 
@@ -271,19 +340,17 @@ record run, six jobs                           03:47 to 06:11 (about 8,600 s)
 project reports and hand-off, beside it        03:55 to about 04:55
 release run, six jobs (next day)               06:43 to 08:56 (7,957 s)
 fresh clone of f20c6cb, synthesis to GDS       06:49 to 07:11
+fresh clone of d202355, synthesis to GDS       09:41 to 10:05 (third day)
+repeat of make signoff, six jobs               10:36 to 12:55 (8,305 s)
+project reports and hand-off, beside it        10:39 to 11:29
 =============================================  ===================
 
 Not run, or not met
 -------------------
 
-- ``make signoff`` has not yet been repeated with the mended scan shift
-  script. The scan shift simulation failed inside the record run's ``make
-  signoff``, since its script followed scan_mode through buffers only.
-  Commit e5cfb50 mends the script, and on K6's DEF all 16 chains then shift
-  and its bad-input case is still refused. A repeat in the fresh clone of
-  f20c6cb was started beside the release run and stopped after 16 minutes,
-  when the two runs together left less than 5 GB of memory free; it was
-  started again once the release run was in its last checks.
+- The record run's ``make signoff`` ended with an error, because the scan
+  shift script followed scan_mode through buffers only; the repeat at
+  d202355 with the mended script passed (`make signoff repeated`_).
 - The mutant check passes with survivors 9, 19 and 95. Mutant 95 acts only
   on a word that the design already closes, and mutants 9 and 19 are shown to
   change no port in the twelve runs only (``tb/README.rst``).
