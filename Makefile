@@ -284,7 +284,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_REPORTS) > build/signoff/reports.log 2>&1 || status=1; \
 	wait $$run || status=1; \
 	tail -3 $(SIGNOFF_LOG); \
-	grep -h -E "^(Clock trees|core_clk |cfg_clk |net_clk |Hold buffers|SLVT|scan|receive latency)" \
+	grep -h -E "^(Clock trees|core_clk |cfg_clk |net_clk |Hold buffers|SLVT|Scan shift|receive latency)" \
 	  $(REPORTS)/clocks.rpt $(REPORTS)/hold_buffers.rpt $(REPORTS)/scan.rpt $(REPORTS)/latency/*.log 2> /dev/null; \
 	exit $$status
 
