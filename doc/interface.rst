@@ -493,11 +493,22 @@ rises.
      - counter
      - H2CData PDUs whose data did not match DATAL
 
-Counters are 32 bits wide and wrap. A write to a counter clears it. When a
-write clears a counter in the same core cycle as an event it counts, the
-counter holds the count of that cycle's events (the event is not lost). A read
-returns the value before that cycle's events. ``RX_PDUS`` can count two PDUs in
-one cycle.
+Counters are 32 bits wide. A write to a counter clears it. When a write
+clears a counter in the same core cycle as an event it counts, the counter
+holds the count of that cycle's events (the event is not lost). A read
+returns the value before that cycle's events. ``RX_PDUS``, ``RX_HDGST_ERR``,
+``RX_DDGST_ERR`` and ``RX_PDU_ERR`` can count two events in one cycle.
+
+The eight error counters saturate. They are ``RX_HDGST_ERR``,
+``RX_DDGST_ERR``, ``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``,
+``TX_DISCARDED``, ``TX_SQE_ERR`` and ``TX_FRAMING_ERR``. Such a counter stops
+at 0xFFFFFFFF and stays there until a write clears it, so a seldom-read error
+count never reads as a small one. Two events in one cycle take it from
+0xFFFFFFFE to 0xFFFFFFFF. A write that clears a saturated counter still counts
+that cycle's events, and a read returns at most 0xFFFFFFFF. The other ten
+counters wrap modulo 2^32, because rates are taken as differences between
+reads. This is the rule from release 1.1 on. In release 1.0 every counter
+wraps.
 
 Receive
 -------
