@@ -78,10 +78,13 @@ unit                 clock      job
 ===================  =========  =============================================
 
 The CRC32C matrices are constant functions in the package ``nto_crc_pkg``.
-SRAMs, clock gates, clock muxes and synchronizers are used only through
-wrapper modules (``nto_regfile_64x64``, ``nto_regfile_128x64``,
-``nto_ram_256x256``, ``nto_ram_256x128``, ``nto_clock_mux``, ``nto_sync``,
-``nto_reset_sync``), so the kit's cells appear in one place each.
+SRAMs, clock muxes and synchronizers are used only through wrapper modules
+(``nto_regfile_64x64``, ``nto_regfile_128x64``, ``nto_ram_256x256``,
+``nto_ram_256x128``, ``nto_clock_mux``, ``nto_sync``, ``nto_reset_sync``), so
+the kit's cells appear in one place each. The design has no clock gates. Every
+register with an enable takes it through a multiplexer in front of its D input
+and is clocked on every edge, and synthesis may not use the kit's ICG cells,
+which are on the don't-use list. Clock gating is left to a later release.
 
 Receive pipeline
 ----------------
@@ -664,8 +667,8 @@ of even length returns its input's polarity. In ``shift`` the short
 ``net_clk`` tree and the long ``core_clk`` tree run from one clock, so within
 a chain the order runs from the latest-arriving tree to the earliest and a
 lockup latch (DLLx1) sits at every change of tree. No chain ends on a
-synchronizer. Clock gates (ICG cells) have their SE pin on ``scan_en``, so
-every register shifts.
+synchronizer. There are no clock gates, so every register in a chain shifts
+on every ``scan_clk`` edge.
 
 Hold and threshold voltage
 --------------------------
@@ -715,7 +718,7 @@ corners               SS 0.63 V 100 C for setup and hold, TT 0.7 V 25 C and
                       FF 0.77 V 0 C for hold, 5% OCV on cells and nets, 10%
                       on the macros
 placed slack at SS    within 5% of the ``core_clk`` period (-47 ps) before
-                      the tree, with scan and clock gates in
+                      the tree, with scan in
 one-cycle loops       data digest and PDU boundary only
 clock tree            as in `Clock tree`_
 hold buffers          at most 10% of standard-cell area, from the routed
