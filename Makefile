@@ -305,4 +305,5 @@ early: $(FLOW_BUILD)/place_checks.ok
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
 
 include eco/eco.mk
+include eco/proof.mk
 include ci.mk
