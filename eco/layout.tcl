@@ -128,14 +128,15 @@ proc or_tree {nets} {
   return $nets
 }
 
-# Forces every bit of a register to 1 where saturate is high: an OR2 into each D pin
+# Forces every bit of a register to 1 where saturate is high: an OR2 into each D pin. It is an LVT cell,
+# since it lengthens the counters' own setup paths.
 set forced {}
 proc force_ones {register_names saturate} {
   foreach name $register_names {
     set d [[register $name] findITerm D]
     set next [$d getNet]
     $d disconnect
-    set gated [gate OR2x2_ASAP7_75t_R [list A $next B $saturate] [[$d getInst] getLocation]]
+    set gated [gate OR2x2_ASAP7_75t_L [list A $next B $saturate] [[$d getInst] getLocation]]
     $d connect $gated
     lappend ::forced [$d getInst]
   }
@@ -161,6 +162,18 @@ set events {
   17 {u_tx_build/cnt_tx_framing_err}
 }
 
+# Carry out of a 32-bit value plus a 2-bit one: bits 31 to 2 all ones and a carry out of the low two
+# bits, the majority of bit 1 of each and the carry of bit 0. The increment registers are taken over
+# their whole range, 3 included, as the RTL's 33-bit sum takes them. Each input is a QN, and the
+# majority of complements is the complement of the majority.
+proc carry_out {bits increment} {
+  set zeros [or_tree [lmap name [lrange $bits 2 end] {inverted $name}]]
+  set no_low_carry [gate OR2x2_ASAP7_75t_R [list A [inverted [lindex $bits 0]] B [inverted [lindex $increment 0]]]]
+  set no_carry [gate MAJx2_ASAP7_75t_R [list A [inverted [lindex $bits 1]] B [inverted [lindex $increment 1]] \
+    C $no_low_carry]]
+  gate NOR3x1_ASAP7_75t_R [list A [lindex $zeros 0] B [lindex $zeros 1] C $no_carry]
+}
+
 # A counter saturates where its sum carries out, and no write clears it in that cycle
 dict for {index sources} $events {
   set bits {}
@@ -173,13 +186,7 @@ dict for {index sources} $events {
     set carry [gate NOR3x1_ASAP7_75t_R [list A [lindex $zeros 0] B [lindex $zeros 1] C [inverted [lindex $sources 0]]]]
     set saturate [gate AND3x4_ASAP7_75t_R [list A $carry B $not_cleared C $core_ok]]
   } else {
-    # two events carry out from 0xFFFFFFFE too: bits 31 to 1 all ones, and bit 1 of the events or
-    # both bit 0 of the count and bit 0 of the events
-    set zeros [or_tree [lmap name [lrange $bits 1 end] {inverted $name}]]
-    set ones [gate NOR2x1_ASAP7_75t_R [list A [lindex $zeros 0] B [lindex $zeros 1]]]
-    set carry_in [gate OAI21x1_ASAP7_75t_R [list A1 [inverted [lindex $sources 0]] A2 [inverted [lindex $bits 0]] \
-      B [inverted [lindex $sources 1]]]]
-    set saturate [gate AND4x2_ASAP7_75t_R [list A $ones B $carry_in C $not_cleared D $core_ok]]
+    set saturate [gate AND3x4_ASAP7_75t_R [list A [carry_out $bits $sources] B $not_cleared C $core_ok]]
   }
   force_ones $bits $saturate
   puts "ECO: counter $index saturates, [llength $bits] bits"
@@ -195,12 +202,9 @@ set selects [lmap index [dict keys $events] {inverted "u_csr/read_select_q\[[exp
 set none_low [gate AND4x1_ASAP7_75t_R [list A [lindex $selects 0] B [lindex $selects 1] C [lindex $selects 2] D [lindex $selects 3]]]
 set none_high [gate AND4x1_ASAP7_75t_R [list A [lindex $selects 4] B [lindex $selects 5] C [lindex $selects 6] D [lindex $selects 7]]]
 set selected [gate NAND2x1_ASAP7_75t_R [list A $none_low B $none_high]]
-set zeros [or_tree [lmap name [lrange $words 1 end] {inverted $name}]]
-set ones [gate NOR2x1_ASAP7_75t_R [list A [lindex $zeros 0] B [lindex $zeros 1]]]
-set carry_in [gate OAI21x1_ASAP7_75t_R [list A1 [inverted "u_csr/read_increment_q\[0\]"] A2 [inverted [lindex $words 0]] \
-  B [inverted "u_csr/read_increment_q\[1\]"]]]
 set loading [gate INVx1_ASAP7_75t_R [list A [inverted u_csr/ar_full_q]]]
-set carry [gate AND4x2_ASAP7_75t_R [list A $ones B $carry_in C $selected D $loading]]
+set carry [gate AND3x4_ASAP7_75t_R [list A [carry_out $words {u_csr/read_increment_q[0] u_csr/read_increment_q[1]}] \
+  B $selected C $loading]]
 set data {}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend data "u_csr/rdata_q\[$bit\]"
