@@ -104,3 +104,37 @@ handoff: eco
 # Release 1.0's views, for the comparison with ECO 1's
 handoff-1.0: gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_1.0
+
+# Views of both releases written the same way, each corner in a session of its own with the routing
+# extracted there, then compared: the LEF's pins must be equal and each Liberty port arc within 1 ps.
+VIEWS_COMPARE := $(ECO_BUILD)/views
+VIEW_RELEASES := 1.0:base 1.1:$(ECO)
+
+.PHONY: views-compare
+views-compare: $(VIEWS_COMPARE)/compare.rpt
+
+$(VIEWS_COMPARE)/compare.rpt: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds flow/handoff.tcl \
+                              constraints/handoff.sdc scripts/compare_views.py
+	rm -rf $(VIEWS_COMPARE)
+	for release in $(VIEW_RELEASES); do \
+	  mkdir -p $(VIEWS_COMPARE)/$${release%%:*}; \
+	  for corner in $(CORNER_NAMES); do \
+	    $(ORFS) FLOW_VARIANT=$${release#*:} run CORNERS=$$corner HANDOFF_DIR=$(CURDIR)/$(VIEWS_COMPARE)/$${release%%:*} \
+	      HANDOFF_SDC=$(CURDIR)/constraints/handoff.sdc HANDOFF_SPEF= LOG_DIR=$(abspath $(VIEWS_COMPARE))/$${release%%:*} \
+	      RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
+	  done; \
+	done
+	python3 scripts/compare_views.py --lef $(VIEWS_COMPARE)/1.0/$(TOP).lef $(VIEWS_COMPARE)/1.1/$(TOP).lef \
+	  $(foreach corner,SS TT FF,--lib $(VIEWS_COMPARE)/1.0/$(TOP)_$(corner).lib $(VIEWS_COMPARE)/1.1/$(TOP)_$(corner).lib) \
+	  --report $@.new || { mv $@.new $(VIEWS_COMPARE)/failed.rpt; exit 1; }
+	mv $@.new $@
+
+# A LEF whose first pin shape is moved by one grid step must fail the comparison.
+.PHONY: views-compare-case
+views-compare-case: $(VIEWS_COMPARE)/compare.rpt
+	awk '/^ *PIN / && !pin { pin = 1 } pin && /^ *RECT / && !done { $$2 += 0.002; done = 1 } { print }' \
+	  $(VIEWS_COMPARE)/1.1/$(TOP).lef > $(VIEWS_COMPARE)/moved_pin.lef
+	! cmp -s $(VIEWS_COMPARE)/1.1/$(TOP).lef $(VIEWS_COMPARE)/moved_pin.lef
+	python3 scripts/compare_views.py --lef $(VIEWS_COMPARE)/1.0/$(TOP).lef $(VIEWS_COMPARE)/moved_pin.lef \
+	  --report $(VIEWS_COMPARE)/moved_pin.rpt > /dev/null; test $$? -eq 1
+	grep "^FAULT: LEF pin" $(VIEWS_COMPARE)/moved_pin.rpt
