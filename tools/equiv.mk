@@ -6,12 +6,13 @@ EQUIV_DIR = $(FLOW_BUILD)/equiv
 EQUIV_LIBS = $(foreach vt,$(VTS) SLVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
              $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 EQUIV_WALL = 1200
+EQUIV_ODB = $(RESULTS)/3_place.odb
 
 .PHONY: equiv
-equiv: $(RESULTS)/3_place.odb
+equiv: $(EQUIV_ODB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$(EQUIV_DIR)/in/place_full.v $(PNR_RUN) flow/write_netlist.tcl \
+	STAGE_ODB=$(EQUIV_ODB) STAGE_NETLIST=$(EQUIV_DIR)/in/place_full.v $(PNR_RUN) flow/write_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1
 	python3 scripts/drop_output.py scan_out $(EQUIV_DIR)/in/place_full.v $(EQUIV_DIR)/in/place.v
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
@@ -39,3 +40,10 @@ equiv: $(RESULTS)/3_place.odb
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0
+
+# ECO 1's routed netlist against the patched RTL, by the same job. The netlist is the release's with the
+# patch's gates added, so the release's synthesis stages serve as hints.
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory equiv EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_DIR=$(ECO_BUILD)/equiv \
+	  RTL_FILES="$(ECO_RTL)" EQUIV_WALL=3600
