@@ -254,6 +254,32 @@ The views leave out:
   figure that passes through them is an estimate at SS and FF.
 - The TT and FF port delays. The SDCs hold the arrivals of SS.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on release 1.0's layout K6. Its one change is in the
+register block: the eight error counters (``RX_HDGST_ERR``, ``RX_DDGST_ERR``,
+``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``, ``TX_DISCARDED``,
+``TX_SQE_ERR`` and ``TX_FRAMING_ERR``) stop at 0xFFFFFFFF instead of
+wrapping, by the rule in the *Asity-NTO interface*, section "Registers".
+Software that takes differences of these counters between reads must treat
+0xFFFFFFFF as "at least this many" and clear the counter to restart it. The
+other ten counters wrap as before.
+
+Nothing changes at the block's boundary. The outline, the pins and their
+order, the supply pins, the clock trees and every cell of release 1.0 stay
+where they were, and 418 gates are added in free sites. The LEF's 1,882 pins
+are equal to release 1.0's in shape, layer and direction, and the Liberty
+models have the same ports and arcs. Their values move where the patch
+loads a net that also drives a port: the ``csr_*`` ready and valid outputs
+come up to 6.6 ps later at SS (4.2 ps at TT, 3.0 ps at FF), ``cfg_phase``
+3.8 ps, some ``csr_rdata`` bits up to 3.4 ps, and the model's ``core_clk``
+minimum period 8.0 ps, from the counters' longer setup paths. These figures
+come from both releases' views written the same way (``make views-compare``,
+each corner with the routing extracted in its own session). The chip's
+budgets at these ports keep their margins, since the ``csr_*`` ports have two
+core periods (`Register interface`_).
+
 Sign-off state
 --------------
 
