@@ -64,7 +64,21 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
      // Appends a command's remaining buffer as C2HData PDUs of the given size
      function automatic void fill_command(int cid, int size, bit success, bit with_r2t = 0);
        int conn = cmd_conn[cid];
-@@ -2588,6 +2604,14 @@
+@@ -2541,9 +2557,10 @@
+         interleave(24, 24);
+         drain();
+       end
+-      check_conn(first);
+-      check_conn(first + 5);
+-      check_conn(140);
++
++      // whole connection table after the faults
++      for (int c = 0; c < CONNECTIONS; c++)
++        check_conn(c);
+       open_conn(first, 0, 0);
+       append(first, r2t(77, 0));
+       emit_segment(first, 64);
+@@ -2588,6 +2605,14 @@
        interleave(32, 700);
        drain();
  
@@ -79,7 +93,7 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
        // submission and H2C data faults
        push_sqe(130, sqe(600, allocate(512), 512));
        sqe_queue.push_back(sqe_queue[$]);
-@@ -2895,6 +2919,7 @@
+@@ -2895,6 +2920,7 @@
        end
      join_none
      bench.check_crc_vectors();
