@@ -1,7 +1,14 @@
-diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
 --- a/tb/asity_nto_tb.sv
 +++ b/tb/asity_nto_tb.sv
-@@ -319,7 +319,7 @@
+@@ -303,6 +303,7 @@
+     int        error_cids[int];
+     int        error_resp_toggle = 0;
+     bit        b_hold = 0;
++    bit [266:0] scan_frozen;
+ 
+     // AXI bursts as the slave sees them
+     burst_t    bursts[$];
+@@ -319,7 +320,7 @@
      bit        w_last_shown;
      int        aw_count = 0;
      int        b_count = 0;
@@ -10,7 +17,19 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
      longint    confirmed_total = 0;
  
      // Completion and R2T sinks
-@@ -803,7 +803,7 @@
+@@ -431,6 +432,11 @@
+ 
+     task automatic core_sample();
+       core_cycle++;
++
++      // the core side has no clock in scan shift while scan_clk is held
++      if (scan_mode)
++        return;
++
+       core_rst_samples = core_rst_n ? 0 : core_rst_samples + 1;
+       net_rst_samples = net_rst_n ? 0 : net_rst_samples;
+       core_run_samples = core_rst_n ? core_run_samples + 1 : 0;
+@@ -803,7 +809,7 @@
        b_presenting = 0;
        b_count++;
        if (b_current.resp != 0) begin
@@ -19,7 +38,22 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
          model.write_error(b_current.cid);
        end
        confirmed_total += b_current.bytes;
-@@ -1355,7 +1355,7 @@
+@@ -977,6 +983,14 @@
+     task automatic net_sample();
+       net_rst_samples = net_rst_n ? 0 : net_rst_samples + 1;
+ 
++      // scan_clk is held in scan shift, so no net-side register may move
++      if (scan_mode) begin
++        if ({net_rx_ready, net_tx_valid, net_tx_data, net_tx_conn, net_tx_last} !== scan_frozen)
++          fail($sformatf("net side moved in scan shift with scan_clk held: net_tx_valid %b net_tx_last %b",
++                         net_tx_valid, net_tx_last));
++        return;
++      end
++
+       if (checks_on) begin
+         if (!net_rst_n) begin
+           if (net_rx_valid && net_rx_ready)
+@@ -1355,7 +1369,7 @@
      // ------------------------------------------------------------------------
      // Counters
  
@@ -28,7 +62,7 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
        case (index)
          C_AXI_BURSTS:    return aw_count - aw_count_base;
          C_AXI_WRITE_ERR: return axi_err_count;
-@@ -1376,10 +1376,10 @@
+@@ -1376,10 +1390,10 @@
            busy = value;
          else if (i == C_TX_ROOM)
            room = value;
@@ -41,7 +75,7 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
          fail($sformatf("RX_BUSY %0d below RX_BEATS %0d", busy, model.counter[C_RX_BEATS]));
        if (sanity && room < 32'(tx_beat_count))
          fail($sformatf("TX_ROOM %0d below TX_BEATS %0d", room, tx_beat_count));
-@@ -1719,6 +1719,22 @@
+@@ -1719,6 +1733,22 @@
        end
      endtask
  
@@ -64,7 +98,76 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
      // Appends a command's remaining buffer as C2HData PDUs of the given size
      function automatic void fill_command(int cid, int size, bit success, bit with_r2t = 0);
        int conn = cmd_conn[cid];
-@@ -2541,9 +2557,10 @@
+@@ -2081,6 +2111,29 @@
+       int b = 61;
+       int lengths[3] = '{10, 1, 3};
+ 
++      // a completion still owed its write response is lost with the reset
++      open_conn(a, 0, 0);
++      issue(a, 290, 4096);
++      wait_capsules();
++      b_hold = 1;
++      append(a, next_c2h(290, 64, 1, 1));
++      emit_segment(a, 4096);
++      begin
++        int start = core_cycle;
++        while (b_queue.size() == 0 && core_cycle - start < 500)
++          @(posedge core_clk);
++        if (b_queue.size() == 0)
++          fail("write of command 290 did not close");
++      end
++      wait_cycles(20);
++      hold_sources(1);
++      assert_core_reset();
++      b_hold = 0;
++      repeat (4) @(negedge core_clk);
++      release_core_reset();
++      hold_sources(0);
++      drain();
++
+       foreach (lengths[round]) begin
+         int cid = 300 + 40 * round;
+ 
+@@ -2141,6 +2194,38 @@
+         drain();
+         check_counters();
+       end
++
++      // scan shift with scan_clk held, entered while a capsule waits at net_tx
++      net_tx_ready_pct = 0;
++      issue(a, 420, 4096);
++      begin
++        int start = core_cycle;
++        while (net_tx_valid !== 1'b1 && core_cycle - start < 500)
++          @(posedge core_clk);
++        if (net_tx_valid !== 1'b1)
++          fail("capsule of command 420 did not reach net_tx");
++      end
++      wait_cycles(40);
++      hold_sources(1);
++
++      // Both clock legs must be low when scan_mode changes, to avoid an edge on either root. Scan shift
++      // is left under a core reset, because cfg_clk can rise there and the reset holds the cfg side.
++      do @(negedge core_clk); while (net_clk !== 1'b0);
++      scan_frozen = {net_rx_ready, net_tx_valid, net_tx_data, net_tx_conn, net_tx_last};
++      scan_mode = 1;
++      net_tx_ready_pct = 100;
++      repeat (24) @(negedge net_clk);
++      net_tx_ready_pct = 0;
++      @(negedge net_clk);
++      assert_core_reset();
++      while (net_clk !== 1'b0)
++        @(negedge core_clk);
++      scan_mode = 0;
++      repeat (4) @(negedge core_clk);
++      release_core_reset();
++      hold_sources(0);
++      drain();
++      expect_reg(REG_STATUS, 32'hE);
+     endtask
+ 
+     // ------------------------------------------------------------------------
+@@ -2541,9 +2626,10 @@
          interleave(24, 24);
          drain();
        end
@@ -78,7 +181,7 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
        open_conn(first, 0, 0);
        append(first, r2t(77, 0));
        emit_segment(first, 64);
-@@ -2588,6 +2605,14 @@
+@@ -2588,6 +2674,52 @@
        interleave(32, 700);
        drain();
  
@@ -90,10 +193,48 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
 +      emit_segment(133, streams[133].size());
 +      drain();
 +
++      // an open command restarts the stream even where the connection stopped inside a header
++      open_conn(185, 0, 0);
++      begin
++        bytes_t cut = capsule_resp(700, 0);
++        cut = cut[0:15];
++        append(185, cut);
++      end
++      emit_segment(185, 16);
++      drain();
++      open_conn(185, 0, 0);
++      append(185, capsule_resp(701, 0));
++      append(185, capsule_resp(702, 0));
++      emit_segment(185, 48);
++      drain();
++
++      // Replayed beats of two connections with different data digests, one beat each in turn. One
++      // beat between the two halves shifts them by one place in the four-entry replay queue.
++      open_conn(134, 0, 1);
++      open_conn(135, 0, 0);
++      issue(134, 48, 512);
++      wait_capsules();
++      fill_command(48, 4, 1);
++      for (int i = 0; i < 64; i++) begin
++        append(135, skipped_pdu(8'h0C, rand_range(8, 23)));
++        append(135, capsule_resp(rand_range(512, 9999), 0));
++      end
++      for (int half = 0; half < 2; half++) begin
++        for (int i = 0; i < 32; i++) begin
++          emit_segment(134, 32);
++          emit_segment(135, 32);
++        end
++        if (half == 0)
++          emit_segment(134, 32);
++      end
++      emit_segment(134, streams[134].size());
++      emit_segment(135, streams[135].size());
++      drain();
++
        // submission and H2C data faults
        push_sqe(130, sqe(600, allocate(512), 512));
        sqe_queue.push_back(sqe_queue[$]);
-@@ -2895,6 +2920,7 @@
+@@ -2895,6 +3027,7 @@
        end
      join_none
      bench.check_crc_vectors();
@@ -101,7 +242,6 @@ diff -u a/tb/asity_nto_tb.sv b/tb/asity_nto_tb.sv
      bench.start_run();
      case (test_name)
        "workload":    bench.run_workload();
-diff -u a/tb/nto_ref_model.sv b/tb/nto_ref_model.sv
 --- a/tb/nto_ref_model.sv
 +++ b/tb/nto_ref_model.sv
 @@ -76,6 +76,16 @@
