@@ -10,8 +10,10 @@ what the chip must provide around each instance. Both instances use the same
 views, and each has its own clock, reset, scan and supply pins.
 
 Figures that come from a layout name the run. Run K6 is the layout of
-release 1.0 (its record is *Release 1.0*). Figures still from run J1 (its
-record is *Sign-off of run J1*) say so.
+release 1.0 (its record is *Release 1.0*), and E2 is K6 with ECO 1, the
+layout of release 1.1 (*Release 1.1*, *ECO 1*). Figures still from run J1
+(its record is *Sign-off of run J1*) say so. Where a figure of K6 is given
+below, E2's is the same unless *Release 1.1* below says otherwise.
 
 Pins and outline
 ----------------
@@ -208,9 +210,10 @@ chip-level limit must leave room for the block's 2%.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff``. Each timing view is written in a session of its own
-corner, on sign-off's parasitics of the same layout.
+``make handoff`` builds the views from the routed database of release 1.1,
+layout E2, into ``build/handoff`` (``make handoff-1.0`` builds K6's). Each
+timing view is written in a session of its own corner, on sign-off's
+parasitics of the same layout.
 
 =============  ==============================================================
 view           content
@@ -276,12 +279,17 @@ come up to 6.6 ps later at SS (4.2 ps at TT, 3.0 ps at FF), ``cfg_phase``
 3.8 ps, some ``csr_rdata`` bits up to 3.4 ps, and the model's ``core_clk``
 minimum period 8.0 ps, from the counters' longer setup paths. These figures
 come from both releases' views written the same way (``make views-compare``,
-each corner with the routing extracted in its own session). The chip's
-budgets at these ports keep their margins, since the ``csr_*`` ports have two
-core periods (`Register interface`_).
+each corner with the routing extracted in its own session). The block
+still meets every port budget at every corner in both modes (sign-off's
+slack check on E2), and the chip must time the new models as it timed
+release 1.0's.
 
 Sign-off state
 --------------
 
-The views are those of run K6, the layout of release 1.0. The README and
-*Release 1.0* give its sign-off verdict and the items that stay open.
+The views of release 1.1 are those of layout E2. Release 1.1 is not signed
+off: the sign-off command's ``equiv`` check leaves 274 CRC digest registers,
+which ECO 1 does not touch, undecided between the release netlist and the
+resynthesized one, and that item stays open. Every other check passed on E2.
+The README, *Release 1.1* and *ECO 1* give the verdict and the open items.
+Release 1.0 (K6) is signed off, as *Release 1.0* records.
