@@ -207,11 +207,12 @@ seeds were run on E2 with ``--only``:
 Both ran with the testbench patch of the record run. None of their mutants
 lies in the lines that ECO 1 changes. The testbench patch then gained
 stimulus that catches seed 2's survivor 18 and seed 3's 11, 16, 23 and 106,
-each shown on a copy of the RTL with the mutant applied by hand, so seed 3's
-all-modules draw would now catch 28 of 30. Seed 2's 4, 15, 30 and 106 and
+each shown on a copy of the RTL with the mutant applied by hand. Seed 3's
+check, run again on the final testbench (six jobs, 1,492 s), then passed:
+28 of 30 caught over all modules and 16 of 20 in control logic. Seed 2's 4, 15, 30 and 106 and
 seed 3's 0, 3 and 108 are argued to change no output, and seed 3's 91, 101
 and 102 have no test (``tb/README.rst``, "Mutant draws of other seeds"). The
-mutant check was not run again with either seed on the final testbench.
+mutant check with seed 2 was not run again on the final testbench.
 
 Which of the 620 windows each draw took was not mapped onto the die, so
 whether a drawn window covers the new cells is not known.
@@ -241,5 +242,5 @@ Not run
 -------
 
 - A release run (``--release``) on E2, since ``equiv`` is open.
-- The mutant check with seeds 2 and 3 on the final testbench, and the drc
-  check with seed 3, to their end.
+- The mutant check with seed 2 on the final testbench, and the drc check
+  with seed 3 to its end.

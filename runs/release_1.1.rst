@@ -160,6 +160,6 @@ Not run or not met
 - ``equiv`` on ECO 1's configuration: undecided on 274 digest registers, a
   "tool:" row in ``signoff/pending`` (``runs/eco1.rst``, "Equivalence").
 - The release run (``--release``), since an item is open.
-- The mutant check with seeds 2 and 3 on the final testbench, and the ten
-  survivors of those seeds that have no test or only an argument
-  (``tb/README.rst``).
+- The mutant check with seed 2 on the final testbench. Seed 3's passed there
+  (28 of 30 and 16 of 20). The survivors of both seeds that have no test or
+  only an argument are listed in ``tb/README.rst``.
