@@ -195,8 +195,8 @@ seeds were run on E2 with ``--only``:
 - drc, seed 2 (``--only drc --seed 2``, two jobs, 5,274 s): passed, 0
   violations on another 124 of the 620 windows, with 99,272 markers in 15
   rules that stock blocks break too (the default draw's run: 97,975 in 17);
-- drc, seed 3: started with six jobs after seed 2, and not ended when this
-  record was written;
+- drc, seed 3 (six jobs, 1,867 s): passed, 0 violations, with 100,091
+  markers in 17 stock rules;
 
 - mutants, seed 2 (``--only mutants --seed 2``, four jobs, 2,403 s): passed,
   with survivors 4, 15, 18, 30 and 106 of the draw;
@@ -242,5 +242,4 @@ Not run
 -------
 
 - A release run (``--release``) on E2, since ``equiv`` is open.
-- The mutant check with seed 2 on the final testbench, and the drc check
-  with seed 3 to its end.
+- The mutant check with seed 2 on the final testbench.
