@@ -76,6 +76,16 @@ package nto_ref_model;
     return names[index];
   endfunction
 
+  // The eight error counters stop at all ones, the other ten wrap
+  function automatic bit saturates(int index);
+    return index inside {C_RX_HDGST_ERR, C_RX_DDGST_ERR, C_RX_PDU_ERR, C_RX_DROPPED, C_AXI_WRITE_ERR,
+                         C_TX_DISCARDED, C_TX_SQE_ERR, C_TX_FRAMING_ERR};
+  endfunction
+
+  function automatic bit [31:0] counted(int index, bit [31:0] value);
+    return (saturates(index) && value == 32'hFFFF_FFFF) ? value : value + 32'd1;
+  endfunction
+
   // CRC32C, reflected, one byte at a time
   function automatic bit [31:0] crc32c_next(bit [31:0] state, u8 value);
     bit [31:0] c;
@@ -186,7 +196,7 @@ package nto_ref_model;
     tx_pdu    h2c_q[$];
 
     // Counters the model can predict
-    longint unsigned counter[COUNTERS];
+    bit [31:0] counter[COUNTERS];
 
     // Expected host memory, by 32-byte line
     bit [255:0] line_data[longint unsigned];
@@ -283,6 +293,10 @@ package nto_ref_model;
       counter[index] = 0;
     endfunction
 
+    function void count(int index);
+      counter[index] = counted(index, counter[index]);
+    endfunction
+
     // Registers
 
     function void conn_cmd(bit [31:0] value);
@@ -366,9 +380,9 @@ package nto_ref_model;
     endfunction
 
     function void rx_beat(int c, bit [255:0] data, int bytes, int seq);
-      counter[C_RX_BEATS]++;
+      count(C_RX_BEATS);
       if (!conn_open[c]) begin
-        counter[C_RX_DROPPED]++;
+        count(C_RX_DROPPED);
         return;
       end
       beat_placed = 0;
@@ -455,7 +469,7 @@ package nto_ref_model;
       if (digest_bad) begin
         bit [127:0] report = '0;
         report[8:0] = cid[8:0];
-        counter[C_RX_DDGST_ERR]++;
+        count(C_RX_DDGST_ERR);
         push_cpl(c, ST_DDGST_ERR, report, -1, seq, seq);
       end else if (place_ok[c] && pdu_complete[c]) begin
         bit [127:0] cqe = '0;
@@ -484,7 +498,7 @@ package nto_ref_model;
         for (int i = 0; i < 24; i++)
           covered.push_back(head[c][i]);
         if (crc32c(covered) != got) begin
-          counter[C_RX_HDGST_ERR]++;
+          count(C_RX_HDGST_ERR);
           push_cpl(c, ST_HDGST_ERR, head_bytes(c, 0), -1, seq, seq);
           fail_connection(c);
           return;
@@ -511,13 +525,13 @@ package nto_ref_model;
       if (kind == PDU_TERMREQ && plen > 152)
         bad = 1;
       if (bad) begin
-        counter[C_RX_PDU_ERR]++;
+        count(C_RX_PDU_ERR);
         push_cpl(c, ST_FORMAT_ERR, head_bytes(c, 0), -1, report_lo, seq);
         fail_connection(c);
         return;
       end
 
-      counter[C_RX_PDUS]++;
+      count(C_RX_PDUS);
       case (kind)
         PDU_CAPSULE_RESP: begin
           int cid = field16(c, 20);
@@ -542,7 +556,7 @@ package nto_ref_model;
           place_ok[c] = cid < CONTEXTS && ctx_valid[cid] && ctx_owner[cid] == c &&
                         datao + datal <= ctx_len[cid];
           if (!place_ok[c]) begin
-            counter[C_RX_PDU_ERR]++;
+            count(C_RX_PDU_ERR);
             push_cpl(c, ST_CTX_ERR, head_bytes(c, 8), -1, seq, seq);
           end else begin
             place_addr[c] = ctx_addr[cid] + datao;
@@ -654,12 +668,12 @@ package nto_ref_model;
     function void sqe_beat(bit [255:0] data, int conn, bit first);
       if (first) begin
         if (sqe_half)
-          counter[C_TX_DISCARDED]++;
+          count(C_TX_DISCARDED);
         sqe_half = 1;
         sqe_low = data;
         sqe_conn = conn;
       end else if (!sqe_half) begin
-        counter[C_TX_DISCARDED]++;
+        count(C_TX_DISCARDED);
       end else begin
         build_capsule({data, sqe_low});
         sqe_half = 0;
@@ -690,10 +704,10 @@ package nto_ref_model;
       if (!conn_open[c])
         pdu.others.push_back(capsule_pdu(sqe, c, !conn_hd[c]));
       capsule_q.push_back(pdu);
-      counter[C_TX_CAPSULES]++;
+      count(C_TX_CAPSULES);
 
       if (cid >= CONTEXTS || len > 32'hFFFFFF) begin
-        counter[C_TX_SQE_ERR]++;
+        count(C_TX_SQE_ERR);
       end else begin
         ctx_valid[cid] = 1;
         ctx_addr[cid] = addr;
@@ -715,7 +729,7 @@ package nto_ref_model;
         txd_known = conn_open[txd_conn];
         txd_bytes.delete();
       end else if (!txd_open) begin
-        counter[C_TX_DISCARDED]++;
+        count(C_TX_DISCARDED);
       end else begin
         for (int i = 0; i < bytes; i++)
           txd_bytes.push_back(data[8*i +: 8]);
@@ -758,9 +772,9 @@ package nto_ref_model;
           if (variant != {txd_hd, txd_dd})
             pdu.others.push_back(h2c_pdu(variant[1], variant[0]));
       h2c_q.push_back(pdu);
-      counter[C_TX_H2CDATA]++;
+      count(C_TX_H2CDATA);
       if (txd_bytes.size() != datal)
-        counter[C_TX_FRAMING_ERR]++;
+        count(C_TX_FRAMING_ERR);
       txd_open = 0;
       txd_bytes.delete();
     endfunction
