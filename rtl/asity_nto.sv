@@ -266,6 +266,7 @@ module asity_nto #(
   nto_place u_place (
     .clk                   (core_clk_g),
     .rst_n                 (core_rst_sync_n),
+    .port_rst_n            (core_port_rst_n),
     .net_down              (rx_net_down),
     .ev_valid              (ev_valid),
     .ev_conn               (ev_conn),

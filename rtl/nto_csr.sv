@@ -120,6 +120,7 @@ module nto_csr #(
 
   // core_clk side
   logic                apply;
+  logic                cfg_rst_core_n;
   logic [COUNTERS-1:0][31:0] count_q;
   logic [COUNTERS-1:0][1:0]  increment;
   logic [COUNTERS-1:0][32:0] count_sum;
@@ -254,7 +255,18 @@ module nto_csr #(
 
   // control registers
 
-  assign apply = cfg_edge && write_done && cfg_rst_n;
+  // The core side sees the cfg reset only through its own synchronizer, so that every core_clk load
+  // of a write takes the same decision in a cycle.
+  nto_sync #(
+    .WIDTH (1)
+  ) u_cfg_reset_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (cfg_rst_n),
+    .q     (cfg_rst_core_n)
+  );
+
+  assign apply = cfg_edge && write_done && cfg_rst_core_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

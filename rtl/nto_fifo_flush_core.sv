@@ -3,7 +3,9 @@
 // net end raise net_reset, it raises core_flush and drops it once the net end
 // answers with net_ack, and it runs again when net_ack falls. A reset that
 // comes during a flush joins that flush rather than starting another, so that
-// the net end never answers a new flush with the net_ack of the old one.
+// the net end never answers a new flush with the net_ack of the old one. A
+// reset that comes while it releases is held as pending until net_ack has
+// fallen, and then starts a flush of its own.
 module nto_fifo_flush_core (
   input  logic clk,
   input  logic rst_n,
@@ -17,7 +19,9 @@ module nto_fifo_flush_core (
 
   logic       flush_q;
   logic       run_q;
+  logic       pending_q;
   logic       flush_next;
+  logic       pending_next;
   logic [1:0] net_flags;
   logic       net_reset_seen;
   logic       net_ack_seen;
@@ -39,14 +43,16 @@ module nto_fifo_flush_core (
   always_comb begin
     flush_next = 1'b1;
     run_next = 1'b0;
+    pending_next = 1'b0;
     if (run_q && !flush_q) begin
       if (rst_n && !net_reset_seen) begin
         flush_next = 1'b0;
         run_next = 1'b1;
       end
     end else if (!run_q && !flush_q) begin
-      flush_next = net_reset_seen & ~net_ack_seen;
-      run_next = rst_n & ~net_reset_seen & ~net_ack_seen;
+      flush_next = (net_reset_seen | ~rst_n | pending_q) & ~net_ack_seen;
+      run_next = rst_n & ~pending_q & ~net_reset_seen & ~net_ack_seen;
+      pending_next = (~rst_n | pending_q) & net_ack_seen;
     end else if (flush_q && !run_q && net_ack_seen) begin
       // Hold the flush through the whole reset, so the net end stays stopped
       // until the core end can take beats again.
@@ -57,12 +63,14 @@ module nto_fifo_flush_core (
     if (net_reset_seen && !net_ack_seen) begin
       flush_next = 1'b1;
       run_next = 1'b0;
+      pending_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     flush_q <= flush_next;
     run_q <= run_next;
+    pending_q <= pending_next;
   end
 
   assign core_flush = flush_q;

@@ -17,6 +17,7 @@ module nto_place #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  net_down,
 
   // parsed stream
@@ -888,13 +889,14 @@ module nto_place #(
   logic                word_room;
   logic                burst_room;
   logic                cpl_room;
+  logic                cpl_mark_room;
   logic                r2t_room;
   logic                room;
   logic                commit;
   logic [1:0]          done_after;
   logic                s2_complete;
 
-  assign room = word_room && burst_room && cpl_room && r2t_room;
+  assign room = word_room && burst_room && cpl_room && cpl_mark_room && r2t_room;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -1194,6 +1196,7 @@ module nto_place #(
   ) u_axi (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .word_push_count   (commit ? word_count : 2'd0),
     .word_push_data0   (word_out[0]),
     .word_push_data1   (word_out[1]),
@@ -1229,11 +1232,14 @@ module nto_place #(
   ) u_cpl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .push_count        (commit && s2_valid_q ? cpl_count : 2'd0),
     .push_data0        (cpl_push[0]),
     .push_data1        (cpl_push[1]),
     .room              (cpl_room),
     .done_count        (done_count),
+    .closed_count      (bursts_closed_q),
+    .mark_room         (cpl_mark_room),
     .error_query_cccid (ctx_error_query_cccid),
     .error_query_flag  (ctx_error_query_flag),
     .host_cpl_valid    (host_cpl_valid),
@@ -1296,7 +1302,7 @@ module nto_place #(
     end
   end
 
-  assign host_r2t_valid = r2t_valid_q;
+  assign host_r2t_valid = r2t_valid_q & port_rst_n;
   assign host_r2t_data = r2t_q[127:0];
   assign host_r2t_conn = r2t_q[135:128];
 

@@ -11,6 +11,7 @@ module nto_place_axi #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
   // placed words: data, strobes, last word of its burst
   input  logic [1:0]                  word_push_count,
@@ -162,7 +163,8 @@ module nto_place_axi #(
     end
   end
 
-  assign host_awvalid = awvalid_q;
+  // The port reset takes the valids and bready low as soon as it asserts
+  assign host_awvalid = awvalid_q & port_rst_n;
   assign host_awaddr = {aw_word_addr_q, 5'd0};
   assign host_awlen = {6'd0, awlen_q};
   assign host_awsize = 3'd5;
@@ -202,7 +204,7 @@ module nto_place_axi #(
     end
   end
 
-  assign host_wvalid = wvalid_q;
+  assign host_wvalid = wvalid_q & port_rst_n;
   assign host_wdata = wdata_q;
   assign host_wstrb = wstrb_q;
   assign host_wlast = wlast_q;
@@ -246,7 +248,7 @@ module nto_place_axi #(
     end
   end
 
-  assign host_bready = bready_q;
+  assign host_bready = bready_q & port_rst_n;
 
   // nothing queued, nothing on AW or W, every B back
   assign idle = !word_head_valid && !burst_head_valid && !awvalid_q && !wvalid_q && outstanding_q == 5'd0;

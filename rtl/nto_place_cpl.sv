@@ -1,5 +1,9 @@
 // Completion queue: an entry leaves once every burst closed before it has its B response.
 //
+// Burst marks and done_count are 7-bit counts, so a waiting entry's mark may fall at most 63 bursts
+// behind the bursts closed: mark_room goes low once the oldest waiting entry is 48 behind, which
+// holds placement until that entry leaves.
+//
 // Entry: [156:153] status, [152:25] data, [24:17] connection, [16:10] burst mark, [9:1] CCCID,
 // [0] the entry completes a command, so a write error of the command changes its status.
 module nto_place_cpl #(
@@ -7,6 +11,7 @@ module nto_place_cpl #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
 
   input  logic [1:0]             push_count,
   input  logic [156:0]           push_data0,
@@ -14,6 +19,8 @@ module nto_place_cpl #(
   output logic                   room,
 
   input  logic [6:0]             done_count,
+  input  logic [6:0]             closed_count,
+  output logic                   mark_room,
 
   output logic [8:0]             error_query_cccid,
   input  logic                   error_query_flag,
@@ -36,6 +43,10 @@ module nto_place_cpl #(
   logic          next_ready;
   logic          load;
   logic [3:0]    status;
+  logic          oldest_valid;
+  logic [6:0]    oldest_mark;
+  logic [6:0]    oldest_lag;
+  logic          mark_room_q;
 
   logic          valid_q;
   logic [127:0]  data_q;
@@ -90,6 +101,22 @@ module nto_place_cpl #(
 
   assign load = next_valid_q && next_ready && (!valid_q || host_cpl_ready);
 
+  // The oldest entry that has not left is in next_q, else at the queue's head. Placement closes at
+  // most two bursts a cycle, so with the flag a cycle late the lag stays below 53.
+  assign oldest_valid = next_valid_q || head_valid;
+  assign oldest_mark = next_valid_q ? next_q[16:10] : head[16:10];
+  assign oldest_lag = closed_count - oldest_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_room_q <= 1'b1;
+    end else begin
+      mark_room_q <= !(oldest_valid && oldest_lag >= 7'd48);
+    end
+  end
+
+  assign mark_room = mark_room_q;
+
   // write error turns CQE into 9 and SUCCESS into 10
   assign error_query_cccid = next_q[9:1];
 
@@ -126,7 +153,7 @@ module nto_place_cpl #(
     end
   end
 
-  assign host_cpl_valid = valid_q;
+  assign host_cpl_valid = valid_q & port_rst_n;
   assign host_cpl_data = data_q;
   assign host_cpl_conn = conn_q;
   assign host_cpl_status = status_q;
