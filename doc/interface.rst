@@ -96,8 +96,8 @@ Receive beats from the TCP engine (``net_clk``)
      - last beat of a TCP segment
 
 The beats of one connection carry its TCP payload in order. A beat with fewer
-than 32 bytes may only end a segment (``net_rx_last`` high). Segments of
-different connections may follow each other in any order. ``net_rx_bytes``
+than 32 bytes may only end a segment (``net_rx_last`` high). Beats of
+different connections may interleave at any beat. ``net_rx_bytes``
 values of 0 or above 32 are not allowed, and the block's behaviour is then
 unspecified.
 
@@ -186,9 +186,14 @@ Three rules order the channels:
   waits for data that sits behind another connection's data.
 - W beats follow the order of the AWs and are never interleaved between
   bursts.
-- ``host_bready`` is high whenever the ``core_clk`` domain is out of reset. At
-  most 16 bursts are outstanding (AW accepted, B not yet received); the
-  receive side waits for a B before issuing a seventeenth.
+- ``host_bready`` rises on the third ``core_clk`` edge after ``core_rst_n``
+  rises, which is the edge after the reset synchronizer releases, and stays
+  high until the next core reset. At most 16 bursts are outstanding (AW
+  accepted, B not yet received); the receive side waits for a B before
+  issuing a seventeenth.
+
+Bursts leave in receive order on one ID, so where two commands' buffers
+overlap, the payload later in the receive stream is written last.
 
 Payload placement is described under `Placement`_.
 
@@ -274,7 +279,8 @@ and counted in ``TX_DISCARDED``. A descriptor beat never has
 after ``DATAL`` bytes, the PDU is still ended at ``host_txd_last`` with the
 bytes received and its digest, and ``TX_FRAMING_ERR`` counts it. Its PLEN is
 then wrong, which is the host's fault. A descriptor arriving in place of a data
-beat is handled like an early end followed by a new PDU.
+beat is handled like an early end followed by a new PDU, and the PDU it ends
+counts in ``TX_FRAMING_ERR`` even when exactly DATAL bytes had arrived.
 
 Completions and R2Ts (``core_clk``)
 -----------------------------------
@@ -360,15 +366,24 @@ Completions and R2Ts (``core_clk``)
      - as SUCCESS, but a write of this command got an error response
      - as SUCCESS
 
-Completions leave in the order of the PDUs that caused them across all
-connections, and so do R2Ts. The two ports are independent of each other.
+Where an entry carries PDU bytes 0 to 15, bytes at and above PLEN read as zero
+(from byte 8 on when PLEN is below 8).
+
+Entries leave in the order in which the beats that decide them were read from
+the receive FIFO, across all connections. A header's entry is decided when its
+last header or header digest byte is read (see `PDU delineation`_), and a
+SUCCESS or DDGST_ERR entry when its PDU's last byte is read. Entries decided in
+one beat leave in PDU order. R2Ts follow the same rule, and the two ports are
+independent of each other.
 
 An entry is presented on ``host_cpl`` only after the B responses have been
 received for every burst that carries payload ahead of the PDU that caused the
 entry in the receive stream, payload earlier in the same beat included. A completion therefore never
 reaches the host before the data it covers is written, and a write error of the
 command is reported in its own completion (status 9 or 10). R2Ts are not held
-back by writes.
+back by writes. While an entry waits to leave, placement closes at most 48
+more bursts and then waits for it, so back-pressure on ``host_cpl`` stops
+receive after that much payload.
 
 Register interface (``cfg_clk``)
 --------------------------------
@@ -384,8 +399,15 @@ the counters, which a write clears.
 
 All registers but the AXI4-Lite handshake belong to the ``core_clk`` domain and
 ``core_rst_n``. A write takes effect before its B response is presented, and a
-read returns the register's value in the core cycle before ``csr_rvalid``
-rises.
+read returns the register's value in the core cycle at whose end
+``csr_rvalid`` rises. A read that overlaps a write of the same register
+returns the value before or after the write.
+
+Every counter but ``RX_BUSY`` and ``TX_ROOM`` takes an event in the core cycle
+after it, so a read counts the events up to two core cycles before
+``csr_rvalid`` rises. For example, with a ``host_cpl`` transfer in every cycle,
+a ``CPL_COUNT`` read whose AR handshake falls in cycle *h* has ``csr_rvalid``
+rise at the end of cycle *h* + 2 and counts the transfers up to cycle *h*.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -431,7 +453,7 @@ rises.
    * - 0x108
      - ``RX_PDUS``
      - counter
-     - PDU headers completed on open connections
+     - PDU headers accepted (digest and format checks passed)
    * - 0x10C
      - ``RX_HDGST_ERR``
      - counter
@@ -491,13 +513,14 @@ rises.
    * - 0x144
      - ``TX_FRAMING_ERR``
      - counter
-     - H2CData PDUs whose data did not match DATAL
+     - H2CData PDUs whose data did not match DATAL or did not end with
+       ``host_txd_last``
 
 Counters are 32 bits wide. A write to a counter clears it. When a write
-clears a counter in the same core cycle as an event it counts, the counter
-holds the count of that cycle's events (the event is not lost). A read
-returns the value before that cycle's events. ``RX_PDUS``, ``RX_HDGST_ERR``,
-``RX_DDGST_ERR`` and ``RX_PDU_ERR`` can count two events in one cycle.
+clears a counter in the core cycle in which the counter takes an event, the
+counter holds the count of that cycle's events (the event is not lost). A read
+returns the value before that cycle's events. ``RX_PDUS``, ``RX_DDGST_ERR``
+and ``RX_PDU_ERR`` can count two events in one cycle.
 
 The eight error counters saturate. They are ``RX_HDGST_ERR``,
 ``RX_DDGST_ERR``, ``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``,
@@ -507,8 +530,7 @@ count never reads as a small one. Two events in one cycle take it from
 0xFFFFFFFE to 0xFFFFFFFF. A write that clears a saturated counter still counts
 that cycle's events, and a read returns at most 0xFFFFFFFF. The other ten
 counters wrap modulo 2^32, because rates are taken as differences between
-reads. This is the rule from release 1.1 on. In release 1.0 every counter
-wraps.
+reads.
 
 Receive
 -------
@@ -516,18 +538,25 @@ Receive
 Connections
 ~~~~~~~~~~~
 
-A connection is open or closed, and an open connection has a header digest
-enable and a data digest enable. All 256 are closed after ``core_rst_n`` or
-``net_rst_n``. A ``CONN_CMD`` write opens or closes one.
+A connection is open or closed, and it has a header digest enable and a data
+digest enable. All 256 are closed after ``core_rst_n`` or ``net_rst_n``. A
+``CONN_CMD`` write opens or closes one.
+
+Each open sets the connection's digest enables. A close, a header error and
+``net_rst_n`` keep them, and ``core_rst_n`` clears them. ``CONN_QUERY[10:9]``
+and the transmit builder read them whether the connection is open or not. An
+open that takes effect while ``STATUS[0]`` is set still sets the enables, and
+whether it opens the connection is free, so software opens connections once
+``STATUS[0]`` is clear.
 
 Opening a connection starts its parse state afresh: the first byte of the
 first beat of that connection read from the receive FIFO after the command
 takes effect is the first byte of a PDU header, whatever the connection held
-before. Opening an open connection restarts it in the same way and sets its
-digest enables. Beats of a connection read in the cycle of the command or
-earlier are parsed by the old state; this is the outcome when a
-``CONN_CMD`` meets a beat of its connection, and the software must therefore
-open a connection before the TCP engine passes its first payload byte.
+before. Opening an open connection restarts it in the same way. Beats of a
+connection read in the cycle of the command or earlier are parsed by the old
+state; this is the outcome when a ``CONN_CMD`` meets a beat of its connection,
+and the software must therefore open a connection before the TCP engine passes
+its first payload byte.
 
 Beats of a closed connection are dropped and counted in ``RX_DROPPED``.
 Closing a connection ends any PDU in progress on it without a report.
@@ -607,6 +636,12 @@ reported as HDGST_ERR (status 5) with the connection closed, because PLEN can
 no longer be trusted. In both cases the rest of the connection's beats are
 dropped until software opens it again.
 
+A header is judged once its header digest has been read where one follows,
+else once its first 24 bytes have been read, and a PDU with PLEN below 24 and
+no header digest at its end, or at its eighth byte when PLEN is below 8. An
+error closes the connection at that byte, so the connection's later beats
+count in ``RX_DROPPED``.
+
 Each accepted header counts in ``RX_PDUS``.
 
 Placement
@@ -635,16 +670,19 @@ once the digest bytes have been read.
 A C2HData with both LAST_PDU and SUCCESS completes its command. Its context
 becomes invalid when the SUCCESS entry is queued, and after its last data
 byte's burst has its B response the entry (status 1, or 10 after a write error
-of the command) is presented. When its data digest fails, only the DDGST_ERR entry is presented and
-the context stays valid.
+of the command) is presented. When its data digest fails, only the DDGST_ERR
+entry is presented and the context stays valid. A PDU reported as CTX_ERR
+gives no SUCCESS entry and never invalidates its context.
 
 A CapsuleResp completes the command named by its CID (CQE bytes 12 to 13,
 PDU bytes 20 to 21). If that CID is below 512 its context becomes invalid when
 the completion is queued, in receive order, so a second CapsuleResp or a
-C2HData for that CID behind it finds no valid context. A command's write error
-flag is set by a B response other than OKAY for one of its bursts, reported in
-its completion, and cleared when the transmit side writes the command's
-context again.
+C2HData for that CID behind it finds no valid context. This holds for a
+CapsuleResp on any connection, also while the command's C2HData is still in
+progress, and which of that command's later payload bytes are then written is
+free. A command's write error flag is set by a B response other than OKAY for
+one of its bursts, reported in its completion, and cleared when the transmit
+side writes the command's context again.
 
 Transmit
 --------
@@ -684,10 +722,14 @@ bytes 20 to 23 zero; then HDGST, the data, and DDGST, each as enabled.
 The digest enables come from the connection table and are read when the PDU
 starts. The transmit side does not check whether a connection is open.
 
-Context writes have lower priority than receive's context reads. A context
-write that meets a receive read of the same context in the same cycle waits,
-so the read sees the old context. ``host_sqe_ready`` stays low while the
-context write of the previous entry waits.
+Context writes have lower priority than receive's context reads and
+write-backs. A context write that meets a receive read of the same context in
+the same cycle waits, so the read sees the old context. The wait has no bound
+of its own, because receive comes first in every cycle: the write waits for as
+long as receive uses its bank in consecutive cycles. ``host_sqe_ready`` stays
+low while the context write of the previous entry waits. A C2HData header read
+around the context write of an SQE that reuses its CID sees the old or the new
+context, never a mix.
 
 Scan
 ----
@@ -753,7 +795,8 @@ that domain holds its ready low, and each output valid of that domain is low.
        in the write buffer still write into it.
    * - ``cfg_rst_n``
      - Only the AXI4-Lite slave resets. An access in progress gets no
-       response. Registers, counters and traffic are unaffected.
+       response, and a write that the reset catches takes effect whole or
+       not at all. Registers, counters and traffic are unaffected.
 
 A domain learns of the other domain's reset through synchronizers. After
 ``core_rst_n`` falls, ``net_rx_ready`` and ``net_tx_valid`` fall within 8
@@ -769,30 +812,41 @@ Throughput and latency
 ----------------------
 
 Receive reads one beat per core cycle from the receive FIFO while the FIFO
-holds a beat and no host port back-pressures, when every segment has two beats
-or more. These cases read fewer:
+holds a beat and no host port back-pressures, when the beats come in runs of
+two beats or more of one connection. These cases read fewer:
 
-- one-beat segments of alternating connections can fall to half rate;
-- with one header extractor, a beat holding two PDU starts takes two cycles;
+- runs of one beat on alternating connections can fall to half rate;
 - completions leave at one per cycle, so a beat that ends two CapsuleResps
   needs two cycles of the completion port, and a burst of minimum-size
   CapsuleResps drains at 0.75 beat per cycle;
-- consecutive C2HData headers whose CCCIDs share a context bank need that
-  bank on successive cycles and can add a cycle each.
+- a C2HData header writes its context bank (CCCID[0]) two cycles after it
+  reads it, so a second C2HData header on that bank within the two cycles
+  waits, also when consecutive headers alternate between banks. A C2HData
+  PDU of *b* beats takes at most *b* + 1 cycles, and one-beat C2HData PDUs on
+  alternating banks are read at 0.67 beat per cycle;
+- with one header extractor, a beat holding two PDU starts is replayed, which
+  costs about five cycles, so 24-byte CapsuleResps are read at 0.43 beat per
+  cycle (3 beats in 7 cycles).
 
-At line rate the TCP engine delivers at most 0.735 beat per core cycle, so none
-of these throttles the line. Transmit writes one beat per core cycle into the
-transmit FIFO while it has room and its sources present work, except where a
-PDU has fewer output beats than input beats: an H2CData PDU takes its
-descriptor and its data beats from the input, so one whose header and data fit
-in fewer output beats (for example DATAL of 8 with no digests) is limited by
-its input to that ratio.
+At line rate the TCP engine delivers at most 0.735 beat per core cycle. A burst
+of minimum-size CapsuleResps keeps up with it. Runs of one beat on alternating
+connections, C2HData PDUs of fewer than 2.8 beats (89 bytes) on one bank and
+one-beat C2HData PDUs on alternating banks can throttle the line. One
+extractor would throttle it with minimum-size PDUs, which is why
+``HDR_EXTRACTORS`` (``CONFIG[1:0]``) is 2.
+
+Transmit writes one beat per core cycle into the transmit FIFO while it has
+room and its sources present work, except where a PDU has fewer output beats
+than input beats: an H2CData PDU takes its descriptor and its data beats from
+the input, so one whose header and data fit in fewer output beats (for example
+DATAL of 8 with no digests) is limited by its input to that ratio.
 
 From the core-side FIFO read of the beat that completes a C2HData header to
 ``host_awvalid`` for the PDU's first burst takes at most 12 core cycles, when
 the host ports do not back-pressure, fewer than 16 bursts are outstanding, no
 earlier beat is still held in placement, and the PDU's first payload byte is
 in that beat or in a beat of its connection read in the next cycle. When the
-segment ends first, the first burst follows the end of the run.
+connection's run of beats ends first, the first burst follows the end of the
+run.
 From the net-side handshake of that beat into an empty receive FIFO it takes at
 most 20 core cycles.
