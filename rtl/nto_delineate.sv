@@ -76,13 +76,15 @@ module nto_delineate #(
   localparam parse_t PARSE_INIT = '{next: '0, active: 1'b0, pending: 1'b0, start: '0, header_end: '0,
                                     c2h: 1'b0, data_start: -10'sd1};
 
-  // Stored state word phases
+  // Stored state word phases. The word keeps only CCCID[8:0], so a C2HData whose CCCID is 512 or more
+  // is marked by phase codes of its own (and bit 42 of a pad word) until its end.
   localparam logic [2:0] PHASE_SKIP = 3'd0;
   localparam logic [2:0] PHASE_HEADER = 3'd1;
   localparam logic [2:0] PHASE_PAD = 3'd2;
   localparam logic [2:0] PHASE_DATA = 3'd3;
   localparam logic [2:0] PHASE_DATA_RANGE = 3'd4;
   localparam logic [2:0] PHASE_DIGEST = 3'd5;
+  localparam logic [2:0] PHASE_DIGEST_RANGE = 3'd6;
 
   // ---------------------------------------------------------------------------------------------
   // Beat tracking, stage 1 to 11 (stages 8 to 11 only keep results for the bypass)
@@ -329,7 +331,8 @@ module nto_delineate #(
     phase = bank_word[11:9];
     aux = bank_word[8:0];
     bank_parse = PARSE_INIT;
-    bank_cccid = {phase == PHASE_DATA_RANGE || (phase == PHASE_PAD && bank_word[42]), aux};
+    bank_cccid = {phase == PHASE_DATA_RANGE || phase == PHASE_DIGEST_RANGE || (phase == PHASE_PAD && bank_word[42]),
+                  aux};
     if (p1_state_valid_q) begin
       bank_parse.next = 21'(remain);
       case (phase)
@@ -349,7 +352,7 @@ module nto_delineate #(
           bank_parse.c2h = 1'b1;
           bank_parse.data_start = bank_word[41:32];
         end
-        PHASE_DATA, PHASE_DATA_RANGE, PHASE_DIGEST: begin
+        PHASE_DATA, PHASE_DATA_RANGE, PHASE_DIGEST, PHASE_DIGEST_RANGE: begin
           bank_parse.active = 1'b1;
           bank_parse.c2h = 1'b1;
         end
@@ -1173,7 +1176,7 @@ module nto_delineate #(
     end else if (r5_parse_q.next > (r5_ddgst_q ? 21'sd4 : 21'sd0)) begin
       phase = y_cccid[9] ? PHASE_DATA_RANGE : PHASE_DATA;
     end else begin
-      phase = PHASE_DIGEST;
+      phase = y_cccid[9] ? PHASE_DIGEST_RANGE : PHASE_DIGEST;
     end
     state_word = {digest, remain, phase, aux};
   end

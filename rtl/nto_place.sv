@@ -240,7 +240,8 @@ module nto_place #(
     incoming.cont0 = !ev_hdr_valid[0] && arrival_act0 && arrival_run_valid_q && arrival_run_conn_q == ev_conn;
     incoming.resume0 = !ev_hdr_valid[0] && arrival_act0 && !incoming.cont0;
 
-    // an end carries no range flag, so an end-only record reads CCCID modulo 512
+    // lane 0 takes its CCCID from its header, else from its segment or end, and the range flag
+    // comes with either
     if (incoming.own[0]) begin
       incoming.cccid[0] = ev_hdr[0][72:64];
       incoming.range_err[0] = ev_hdr[0][79:73] != 7'd0;
@@ -249,7 +250,7 @@ module nto_place #(
       incoming.range_err[0] = ev_seg_range_err[0];
     end else begin
       incoming.cccid[0] = ev_end_cccid[0];
-      incoming.range_err[0] = 1'b0;
+      incoming.range_err[0] = ev_seg_range_err[0];
     end
     incoming.cccid[1] = ev_hdr[1][72:64];
     incoming.range_err[1] = ev_hdr[1][79:73] != 7'd0;

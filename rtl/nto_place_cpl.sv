@@ -1,8 +1,8 @@
 // Completion queue: an entry leaves once every burst closed before it has its B response.
 //
 // Burst marks and done_count are 7-bit counts, so a waiting entry's mark may fall at most 63 bursts
-// behind the bursts closed: mark_room goes low once the oldest waiting entry is 48 behind, which
-// holds placement until that entry leaves.
+// behind the bursts closed: mark_room goes low once the oldest waiting entry is 48 to 63 behind,
+// which holds placement until that entry leaves.
 //
 // Entry: [156:153] status, [152:25] data, [24:17] connection, [16:10] burst mark, [9:1] CCCID,
 // [0] the entry completes a command, so a write error of the command changes its status.
@@ -102,7 +102,8 @@ module nto_place_cpl #(
   assign load = next_valid_q && next_ready && (!valid_q || host_cpl_ready);
 
   // The oldest entry that has not left is in next_q, else at the queue's head. Placement closes at
-  // most two bursts a cycle, so with the flag a cycle late the lag stays below 53.
+  // most two bursts a cycle, so with the flag a cycle late the lag stays below 53. A mark may also
+  // lie up to 16 bursts ahead, for held words still to be written; such a lag reads negative.
   assign oldest_valid = next_valid_q || head_valid;
   assign oldest_mark = next_valid_q ? next_q[16:10] : head[16:10];
   assign oldest_lag = closed_count - oldest_mark;
@@ -111,7 +112,7 @@ module nto_place_cpl #(
     if (!rst_n) begin
       mark_room_q <= 1'b1;
     end else begin
-      mark_room_q <= !(oldest_valid && oldest_lag >= 7'd48);
+      mark_room_q <= !(oldest_valid && oldest_lag[6:4] == 3'b011);
     end
   end
 
