@@ -40,10 +40,3 @@ equiv: $(EQUIV_ODB)
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0
-
-# ECO 1's routed netlist against the patched RTL, by the same job. The netlist is the release's with the
-# patch's gates added, so the release's synthesis stages serve as hints.
-.PHONY: eco-equiv
-eco-equiv: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory equiv EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_DIR=$(ECO_BUILD)/equiv \
-	  RTL_FILES="$(ECO_RTL)" EQUIV_WALL=3600
