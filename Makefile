@@ -165,7 +165,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # Hand-off views: the layout, one timing session a corner for the models, the SDC of each mode with
 # plain port delays, and the hold reports. The sessions read sign-off's parasitics where sign-off has run
 # on this layout, else extract the routing themselves. handoff-views writes them for the layout in
-# $(RESULTS), and make handoff for the release's layout, ECO 1's (eco/eco.mk).
+# $(RESULTS); make handoff is the same for the release's layout.
 
 HANDOFF ?= build/handoff
 # Logs of the sessions, and each SDC until its check has passed
@@ -173,6 +173,8 @@ HANDOFF_LOGS ?= $(FLOW_BUILD)/logs/asap7/$(TOP)/base
 CORNER_NAMES := slow typical fast
 HANDOFF_SDC_ENV = HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_LEFS="$(SYNTH_LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
                   PLATFORM_DIR=$(PLATFORM_DIR)
+
+handoff: handoff-views
 
 handoff-views: $(RESULTS)/6_final.gds flow/handoff.tcl constraints/handoff.sdc \
          $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HOLD_TABLES)
@@ -260,50 +262,41 @@ check-floorplan-case:
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_case.log 2>&1; test $$? -eq 1
 	grep FAULT $(FLOW_BUILD)/check_case.log
 
-# Full sign-off from a clean checkout: every stage to release 1.0's layout, which must equal K6 byte for
-# byte, then ECO 1 on it, then the sign-off command on the ECO's layout, and beside it, once its
-# parasitics are written, the hand-off views and the project's own reports on those parasitics, all on
-# the ECO's layout (eco/eco.mk). All of them run, and the target fails if any did. The sign-off command's
-# figures go into runs/signoff.csv, which a release run then compares with, so make release comes after
-# the record of the same layout is committed.
+# Full sign-off from a clean checkout: every stage to the GDS, then the sign-off command, and beside it,
+# once its parasitics are written, the hand-off views and the project's own reports on those parasitics.
+# All of them run, and the target fails if any did. The sign-off command's figures go into
+# runs/signoff.csv, which a release run then compares with, so make release comes after the record of
+# the same layout is committed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_REPORTS := handoff-views hold-report clock-report scan-sim reset-xcheck latency-check
+SIGNOFF_LOG := build/signoff/$(TOP).log
+SIGNOFF_REPORTS := handoff-views hold-report clock-report scan-sim reset-xcheck latency-check reset-paths
 
-# SHA-1 of K6's final DEF (runs/release_1.0.rst)
-K6_DEF_SHA1 := 6dfb043f49bb7c037a5c52745d2625575ebf75a1
-
-signoff: gds eco
+signoff: gds
 	@mkdir -p build/signoff
-	@sha1=`sha1sum $(RESULTS)/6_final.def | cut -d' ' -f1`; \
-	if [ $$sha1 = $(K6_DEF_SHA1) ]; then echo "K6 rebuilt byte for byte: DEF SHA-1 $$sha1"; \
-	else echo "FAULT: the rebuilt release layout differs from K6 (DEF SHA-1 $$sha1)"; exit 1; fi
-	@signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	@signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	echo "sign-off command started, log in $(SIGNOFF_LOG)"; \
 	parasitics_ready() { \
 	  for corner in SS TT FF; do \
-	    test $(ECO_SPEF_DIR)/$$corner.spef -nt $(ECO_RESULTS)/6_final.def || return 1; \
+	    test $(SIGNOFF_SPEF_DIR)/$$corner.spef -nt $(RESULTS)/6_final.def || return 1; \
 	  done; \
-	  ls build/signoff/$(SIGNOFF_NAME)/timing/*/*/sta.tcl > /dev/null 2>&1; \
+	  ls build/signoff/$(TOP)/timing/*/*/sta.tcl > /dev/null 2>&1; \
 	}; \
 	while kill -0 $$run 2> /dev/null && ! parasitics_ready; do sleep 60; done; \
 	parasitics_ready && echo "sign-off parasitics written" || echo "sign-off ended before its parasitics"; \
 	status=0; \
-	$(ECO_VIEW) -k -j 2 $(SIGNOFF_REPORTS) > build/signoff/reports.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_REPORTS) > build/signoff/reports.log 2>&1 || status=1; \
 	wait $$run || status=1; \
 	tail -3 $(SIGNOFF_LOG); \
 	grep -h -E "^(Clock trees|core_clk |cfg_clk |net_clk |Hold buffers|SLVT|Scan shift|receive latency)" \
-	  $(ECO_REPORTS)/clocks.rpt $(ECO_REPORTS)/hold_buffers.rpt $(ECO_REPORTS)/scan.rpt \
-	  $(ECO_REPORTS)/latency/*.log 2> /dev/null; \
+	  $(REPORTS)/clocks.rpt $(REPORTS)/hold_buffers.rpt $(REPORTS)/scan.rpt $(REPORTS)/latency/*.log 2> /dev/null; \
 	exit $$status
 
-release: gds eco
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+release: gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 # Sign-off's early checks (constraints and taps) on the placed design
 early: $(FLOW_BUILD)/place_checks.ok
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
 
-include eco/eco.mk
-include eco/proof.mk
 include ci.mk

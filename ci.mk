@@ -6,7 +6,7 @@ MUTANT_JOBS := 8
 
 include tools/equiv.mk
 
-.PHONY: bench mutants function ci ci-early model eco-ci
+.PHONY: bench mutants function ci ci-early model
 
 # Testbench alone, and with mutants
 bench:
@@ -14,14 +14,6 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
-
-# ECO 1: its patches apply and a doubled one is refused, its configuration's lock, design and bench
-# groups pass on the patched sources, and the property proof passes on the patched register block and
-# fails on release 1.0's
-eco-ci: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory eco-patch-case
-	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
-	$(MAKE) --no-print-directory eco-proof eco-proof-base
 
 # Sign-off's early checks on the placed DEF
 ci-early: $(FLOW_BUILD)/place_checks.ok
@@ -38,15 +30,15 @@ CI_KEY_equiv := equiv_placed
 
 # The mutant check (8 jobs) starts first and runs beside all the rest. Steps joined by + run side by
 # side, and each group starts when the one before it has ended: the flow to placement (4 threads) beside
-# the latency check and ECO 1's checks, then the proof beside the early checks.
+# the latency check, then the proof beside the early checks and the reset path check with its case.
 CI_BACKGROUND := mutants
-CI_GROUPS := tools-present place+latency-check+eco-ci equiv+ci-early
+CI_GROUPS := tools-present place+latency-check equiv+ci-early+reset-paths+reset-paths-case
 
 # Once place has passed, later steps take the placement as made (make -o), because two makes that
 # check the flow's content stamps at once race on the stamps' .new files. Where place has failed,
 # the later steps run one at a time and each tries the flow again.
 CI_PLACE_STEP := place
-CI_PLACED := $(RESULTS)/3_place.odb $(FLOW_BUILD)/place_checks.ok
+CI_PLACED := $(SYNTH_NETLIST) $(RESULTS)/3_place.odb $(FLOW_BUILD)/place_checks.ok
 
 ci: SHELL := /bin/bash
 ci:

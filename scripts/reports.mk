@@ -146,7 +146,7 @@ $(XCHECK)/cells_%.v: $$(KIT_CELLS)
 
 CASES := $(REPORTS)/cases
 
-report-cases: clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check-case
+report-cases: clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check-case reset-paths-case
 
 clock-report-case:
 	@test -n "$(TREE_DEF)" || $(NO_TREE)
@@ -209,3 +209,27 @@ latency-check-case:
 	$(MAKE) --no-print-directory latency-check LATENCY=$(CASES)/latency LATENCY_RUNS=mss LATENCY_PROBE= \
 	  > $(CASES)/latency.log 2>&1; test $$? -ne 0
 	tail -3 $(CASES)/latency.log
+
+# Reset pins against the domains that each may reach, on the synthesized netlist
+
+.PHONY: reset-paths reset-paths-case
+
+reset-paths: $(REPORTS)/reset_paths.rpt
+
+# A check that fails keeps its log and loses its table, so that make runs it again.
+$(REPORTS)/reset_paths.rpt: $$(SYNTH_NETLIST) scripts/check_reset_paths.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(REPORT_ENV) REPORT_NETLIST=$(SYNTH_NETLIST) REPORT_TABLE=$@ \
+	  $(REPORT_RUN) scripts/check_reset_paths.tcl > $(@:.rpt=.log) 2>&1 || { grep -h FAULT $(@:.rpt=.log); rm -f $@; exit 1; }
+	cat $@
+
+# A write decision on the cfg synchronizer's output must fail it
+reset-paths-case: $$(SYNTH_NETLIST)
+	@mkdir -p $(CASES)
+	awk -f tests/cases/cfg_reset_direct.awk $(SYNTH_NETLIST) $(SYNTH_NETLIST) > $(CASES)/cfg_reset_direct.v
+	! cmp -s $(SYNTH_NETLIST) $(CASES)/cfg_reset_direct.v
+	$(REPORT_ENV) REPORT_NETLIST=$(CASES)/cfg_reset_direct.v REPORT_TABLE=$(CASES)/reset_paths.rpt \
+	  $(REPORT_RUN) scripts/check_reset_paths.tcl > $(CASES)/reset_paths.log 2>&1; test $$? -eq 1
+	grep -m 3 "^FAULT cfg_rst_n reaches register u_csr/.* in domain core_clk through u_clocks/u_cfg_reset/u_stage2," \
+	  $(CASES)/reset_paths.log

@@ -75,6 +75,8 @@ reason = "segment ends need no action: every beat carries its own connection and
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "net_rst_n", "cfg_rst_n"]
+to = ["u_clocks/u_core_reset/u_stage*", "u_clocks/u_core_port_reset/u_stage*", "u_clocks/u_net_reset/u_stage*",
+      "u_clocks/u_cfg_reset/u_stage*"]
 modes = ["func"]
 reason = "outside pins that assert asynchronously, each into its reset synchronizer"
 
