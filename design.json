@@ -81,14 +81,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=returns",
-      "+test=minpdu",
+      "+test=returns,cccid_range",
+      "+test=minpdu,interleave_rate",
       "+test=mss",
-      "+test=reset_core",
-      "+test=reset_net",
+      "+test=reset_core,reset_ports",
+      "+test=reset_net,reset_handshake",
       "+test=reset_cfg",
       "+test=pulses",
-      "+test=backpressure",
+      "+test=backpressure,cpl_hold",
       "+test=errors",
       "+test=csr",
       "+test=random +seed=7"

@@ -7,8 +7,8 @@ module asity_nto_tb;
   import nto_tb_traffic::*;
 
   // Clocks and resets
-  localparam real NET_PERIOD = 1.28;
   real  core_period = 0.94118;
+  real  net_period = 1.28;
   real  core_settle;
   real  net_settle;
 
@@ -127,6 +127,7 @@ module asity_nto_tb;
   logic [11:0]    csr_araddr_drive       = '0;
   logic           csr_rready_drive       = 0;
   logic           core_rst_n_drive       = 1;
+  real            core_reset_delay       = -1.0;
   logic           cfg_rst_n_drive        = 1;
   logic           net_rx_valid_drive     = 0;
   logic [255:0]   net_rx_data_drive      = '0;
@@ -143,6 +144,10 @@ module asity_nto_tb;
 
   nto_model model = new;
   string    test_name = "workload";
+  string    test_list[$];
+  int       test_index = 0;
+  int       test_errors_base = 0;
+  string    failed_tests = "";
   bit       verbose = 0;
   int       seed = 1;
   int       errors = 0;
@@ -154,13 +159,13 @@ module asity_nto_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     core_settle = core_period / 8.0;
-    net_settle = NET_PERIOD / 8.0;
+    net_settle = net_period / 8.0;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     #0.3;
-    forever #(NET_PERIOD / 2.0) net_clk = ~net_clk;
+    forever #(net_period / 2.0) net_clk = ~net_clk;
   end
 
   typedef struct packed {
@@ -234,6 +239,9 @@ module asity_nto_tb;
   // to compile.
   class nto_bench;
 
+    // set once a later test has its own bench
+    bit retired = 0;
+
     // Failure reporting
 
     function automatic void fail(string message);
@@ -259,7 +267,9 @@ module asity_nto_tb;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        if (errors != test_errors_base)
+          failed_tests = (failed_tests == "") ? test_name : {failed_tests, ",", test_name};
+        $display("BENCH FAIL: %0d errors in %s", errors, failed_tests);
         $error("testbench found %0d errors", errors);
       end
       $finish;
@@ -363,6 +373,8 @@ module asity_nto_tb;
     realtime    core_reset_time = -1000.0;
     bit         rx_stopped_since_reset = 1;
     bit         tx_stopped_since_reset = 1;
+    bit         net_stop_pending = 0;
+    rx_beat_t   rx_undecided[$];
     realtime    net_reset_time = -1000.0;
     int         core_rst_samples = 0;
     int         net_rst_samples = 0;
@@ -374,6 +386,13 @@ module asity_nto_tb;
     int         probe_latency = -1;
     int         uncertain_conn = -1;
     int         last_activity = 0;
+
+    // Beats whose run goes on into the next beat, because that beat of the same
+    // connection came while the receive FIFO was full or had been a moment before
+    bit         rx_runs_on[int];
+    int         rx_last_conn = -1;
+    int         rx_calm = 0;
+    realtime    rx_full_time = -1000.0;
 
     // Receive latency from the FIFO read, on RTL only
     unread_beat_t unread[$];
@@ -735,6 +754,10 @@ module asity_nto_tb;
     // last data byte, or where its PDU's data in a receive beat ends (the
     // connection changes or its run stops). A PDU's first burst may also close
     // after its first word, which the receive latency needs.
+    //
+    // A run that stops mid-PDU holds back its partial last word, so its burst
+    // may also end on the word before, unless the beat's run is known to go on.
+    // A held word written alone may lose its top bytes to later payload.
     function automatic void check_burst_end(burst_t burst);
       longint unsigned line;
       int              lane;
@@ -746,7 +769,12 @@ module asity_nto_tb;
       lane = burst.last_byte % 32;
       if (model.line_pdu_end[line][lane] || model.line_beat_end[line][lane])
         return;
-      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary",
+      if (lane == 31 && model.word_end_beat.exists(burst.last_byte) &&
+          !rx_runs_on.exists(model.word_end_beat[burst.last_byte]))
+        return;
+      if (burst.len == 0 && lane < 31 && model.line_again[line][lane + 1])
+        return;
+      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary and not before a held word",
                      burst.addr, burst.len + 1, burst.last_byte));
     endfunction
 
@@ -851,7 +879,11 @@ module asity_nto_tb;
             expected = $sformatf("status %0d data %h", model.cpl_q[i].status, model.cpl_q[i].data);
             break;
           end
-        fail($sformatf("completion conn %0d status %0d data %h, expected %s", conn, status, data, expected));
+        if (status == ST_SUCCESS || status == ST_SUCCESS_WRITE_ERR)
+          fail($sformatf("SUCCESS entry for command %0d on conn %0d, expected %s: only a placed C2HData with LAST_PDU and SUCCESS completes a command",
+                         data[111:96], conn, expected));
+        else
+          fail($sformatf("completion conn %0d status %0d data %h, expected %s", conn, status, data, expected));
         return;
       end
       entry = model.cpl_q[index];
@@ -985,6 +1017,7 @@ module asity_nto_tb;
 
       // scan_clk is held in scan shift, so no net-side register may move
       if (scan_mode) begin
+        net_stop_pending = 0;
         if ({net_rx_ready, net_tx_valid, net_tx_data, net_tx_conn, net_tx_last} !== scan_frozen)
           fail($sformatf("net side moved in scan shift with scan_clk held: net_tx_valid %b net_tx_last %b",
                          net_tx_valid, net_tx_last));
@@ -1000,14 +1033,25 @@ module asity_nto_tb;
           if (net_rst_samples >= 2 && (net_rx_ready || net_tx_valid))
             fail("net side active while net_rst_n is asserted");
         end
-        if (!core_rst_n && $realtime - core_reset_time > REACT_NET_CYCLES * NET_PERIOD && (net_rx_ready || net_tx_valid))
+        if (!core_rst_n && $realtime - core_reset_time > REACT_NET_CYCLES * net_period && (net_rx_ready || net_tx_valid))
           fail($sformatf("net side active %0.1f net cycles into core_rst_n: net_rx_ready %b net_tx_valid %b",
-                         ($realtime - core_reset_time) / NET_PERIOD, net_rx_ready, net_tx_valid));
+                         ($realtime - core_reset_time) / net_period, net_rx_ready, net_tx_valid));
+        if (net_stop_pending && $realtime - core_reset_time > REACT_NET_CYCLES * net_period) begin
+          net_stop_pending = 0;
+          if (!rx_stopped_since_reset)
+            fail($sformatf("net_rx_ready stayed high for %0d net_clk cycles after core_rst_n fell", int'(REACT_NET_CYCLES)));
+          if (!tx_stopped_since_reset)
+            fail($sformatf("net_tx_valid stayed high for %0d net_clk cycles after core_rst_n fell", int'(REACT_NET_CYCLES)));
+        end
         if (net_rst_n && net_rst_samples == 0 && $isunknown({net_rx_ready, net_tx_valid}) &&
-            $realtime - net_reset_time > 10 * NET_PERIOD)
+            $realtime - net_reset_time > 10 * net_period)
           fail("net-side control output unknown after reset");
       end
 
+      rx_calm = (checks_on && core_rst_n && net_rst_n) ? rx_calm + 1 : 0;
+      if (rx_calm >= 32 && net_rx_valid && net_rx_ready === 1'b0)
+        rx_full_time = $realtime;
+      decide_rx_beats();
       sample_net_rx();
       sample_net_tx();
       if (net_rx_ready === 1'b0)
@@ -1022,35 +1066,69 @@ module asity_nto_tb;
       rx_presenting = 0;
       if (!checks_on)
         return;
-
-      // lost when the net side took it before it saw the core reset, which it shows by dropping ready
-      if (($realtime - core_reset_time < REACT_NET_CYCLES * NET_PERIOD && !rx_stopped_since_reset) || !core_rst_n) begin
-        if (fifo_probe_bound)
-          unread.push_back('{-1, rx_current.conn, rx_current.bytes, rx_current.data});
-        rx_lost++;
+      if (!core_rst_n) begin
+        lose_rx_beat(rx_current);
         return;
       end
+
+      // A beat taken in the eight net cycles after core_rst_n fell is lost when the net side stops after
+      // it, since that stop answers the reset, and is read otherwise. It waits here until that is known.
+      if ($realtime - core_reset_time < REACT_NET_CYCLES * net_period) begin
+        rx_undecided.push_back(rx_current);
+        return;
+      end
+      take_rx_beat(rx_current);
+    endtask
+
+    function automatic void decide_rx_beats();
+      if (rx_undecided.size() == 0)
+        return;
+      if (net_rx_ready === 1'b0 || !core_rst_n) begin
+        foreach (rx_undecided[i])
+          lose_rx_beat(rx_undecided[i]);
+        rx_undecided.delete();
+      end else if ($realtime - core_reset_time >= REACT_NET_CYCLES * net_period) begin
+        foreach (rx_undecided[i])
+          take_rx_beat(rx_undecided[i]);
+        rx_undecided.delete();
+      end
+    endfunction
+
+    function automatic void lose_rx_beat(rx_beat_t beat);
       if (fifo_probe_bound)
-        unread.push_back('{rx_seq, rx_current.conn, rx_current.bytes, rx_current.data});
+        unread.push_back('{-1, beat.conn, beat.bytes, beat.data});
+      rx_lost++;
+      rx_last_conn = -1;
+    endfunction
+
+    function automatic void take_rx_beat(rx_beat_t beat);
+      if (fifo_probe_bound)
+        unread.push_back('{rx_seq, beat.conn, beat.bytes, beat.data});
 
       if (verbose)
-        $display("%t beat %0d conn %0d bytes %0d last %b data %h", $realtime, rx_seq, rx_current.conn,
-                 rx_current.bytes, rx_current.last, rx_current.data);
+        $display("%t beat %0d conn %0d bytes %0d last %b data %h", $realtime, rx_seq, beat.conn,
+                 beat.bytes, beat.last, beat.data);
       if (probe_armed && probe_time < 0)
-        probe_time = $realtime + NET_PERIOD / 2.0 - net_settle;
-      if (rx_current.conn == uncertain_conn) begin
+        probe_time = $realtime + net_period / 2.0 - net_settle;
+
+      // The FIFO held 64 beats at most 32 core cycles ago, so the last beat has
+      // 30 or more ahead of it and this one is read right behind it.
+      if (beat.conn == rx_last_conn && $realtime - rx_full_time <= 32.0 * core_period)
+        rx_runs_on[rx_seq - 1] = 1;
+      rx_last_conn = beat.conn;
+      if (beat.conn == uncertain_conn) begin
         // the connection opens or closes around this beat, so parse it and accept either outcome
         int cpl_before = model.cpl_q.size();
         bit was_open = model.conn_open[uncertain_conn];
         model.conn_open[uncertain_conn] = 1;
-        model.rx_beat(rx_current.conn, rx_current.data, rx_current.bytes, rx_seq);
+        model.rx_beat(beat.conn, beat.data, beat.bytes, rx_seq);
         model.conn_open[uncertain_conn] = was_open;
         for (int i = cpl_before; i < model.cpl_q.size(); i++)
           model.cpl_q[i].optional = 1;
       end else
-        model.rx_beat(rx_current.conn, rx_current.data, rx_current.bytes, rx_seq);
+        model.rx_beat(beat.conn, beat.data, beat.bytes, rx_seq);
       rx_seq++;
-    endtask
+    endfunction
 
     task automatic sample_net_tx();
       if (!checks_on || !net_rst_n) begin
@@ -1082,7 +1160,7 @@ module asity_nto_tb;
       tx_shown = 0;
 
       // beats still leaving before the net side saw a core reset belong to lost PDUs
-      if (($realtime - core_reset_time < REACT_NET_CYCLES * NET_PERIOD && !tx_stopped_since_reset) || !core_rst_n)
+      if (($realtime - core_reset_time < REACT_NET_CYCLES * net_period && !tx_stopped_since_reset) || !core_rst_n)
         return;
 
       tx_beat_count++;
@@ -1424,12 +1502,20 @@ module asity_nto_tb;
       expect_reg(REG_STATUS, 32'hE);
     endtask
 
-    task automatic assert_core_reset();
-      core_rst_n_drive = 0;
+    // With a delay, the reset falls that long after the next falling edge of core_clk
+    task automatic assert_core_reset(real delay = -1.0);
+      if (delay < 0.0)
+        core_rst_n_drive = 0;
+      else
+        core_reset_delay = delay;
       wait (core_rst_n === 1'b0);
       core_reset_time = $realtime;
       rx_stopped_since_reset = 0;
       tx_stopped_since_reset = 0;
+      net_stop_pending = 1;
+      foreach (rx_undecided[i])
+        lose_rx_beat(rx_undecided[i]);
+      rx_undecided.delete();
       if (verbose)
         $display("%t core_rst_n asserted", $realtime);
       model.core_reset();
@@ -1683,6 +1769,8 @@ module asity_nto_tb;
       drain();
     endtask
 
+    real measured_ratio;
+
     // Reads two counters at the start and end of a window and prints their ratio
     task automatic measure_ratio(string figure, int numerator, int denominator, int window, real floor = 0.0,
                                  bit as_figure = 1);
@@ -1703,6 +1791,7 @@ module asity_nto_tb;
       end
       csr_ready_pct = ready_pct;
       ratio = real'(n1 - n0) / real'(d1 - d0);
+      measured_ratio = ratio;
       if (as_figure)
         $display("FIGURE %s %0.4f", figure, ratio);
       $display("%s: %s %0d, %s %0d", figure, counter_name(numerator), n1 - n0, counter_name(denominator), d1 - d0);
@@ -2955,6 +3044,329 @@ module asity_nto_tb;
       check_counters();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Completions held at their port while later bursts complete
+
+    function automatic void set_net_period(real period);
+      net_period = period;
+      net_settle = period / 8.0;
+    endfunction
+
+    // Waits until the TCP engine has handed over every queued beat
+    task automatic wait_rx_sent(int limit, output bit sent);
+      int start = core_cycle;
+      while ((rx_queue.size() > 0 || rx_presenting) && core_cycle - start < limit)
+        @(posedge core_clk);
+      sent = rx_queue.size() == 0 && !rx_presenting;
+    endtask
+
+    task automatic run_cpl_hold();
+      int conns[2] = '{150, 151};
+      int cids[2] = '{150, 151};
+      int bursts_before;
+      bit sent;
+
+      // a slow net side lets placement close a burst for almost every beat
+      set_net_period(2.2 + 0.2 * real'($urandom % 1001) / 1000.0);
+      open_conn(conns[0], 1, 1);
+      open_conn(conns[1], 0, 0);
+      foreach (conns[i])
+        issue(conns[i], cids[i], 4000);
+      wait_capsules();
+
+      // three completions with no payload ahead wait at the stalled port
+      b_delay_min = 0;
+      b_delay_max = 0;
+      cpl_ready_pct = 0;
+      append(conns[0], capsule_resp(rand_range(512, 65535), 1));
+      append(conns[0], capsule_resp(rand_range(512, 65535), 1));
+      append(conns[1], capsule_resp(rand_range(512, 65535), 0));
+      interleave(1, 60);
+      wait_rx_sent(500, sent);
+      wait_cycles(20);
+
+      // Payload behind them, in short segments, until about 96 bursts have completed or receive
+      // stops for the held port. 96 is far enough past 64 to show a burst count compared in too few bits.
+      foreach (conns[i])
+        for (int k = 0; k < 8; k++)
+          append(conns[i], next_c2h(cids[i], 500, k == 7, k == 7));
+      bursts_before = b_count;
+      while (b_count - bursts_before < 96 && streams[conns[0]].size() + streams[conns[1]].size() > 0) begin
+        int conn = conns[rand_range(0, 1)];
+        if (streams[conn].size() == 0)
+          conn = conns[0] + conns[1] - conn;
+        emit_segment(conn, rand_range(1, 200));
+        wait_rx_sent(200, sent);
+        if (!sent)
+          break;
+        wait_cycles(12);
+      end
+      wait_cycles(40);
+      $display("%0d bursts completed behind %0d completions held at host_cpl", b_count - bursts_before, pending_cpl());
+      cpl_ready_pct = 100;
+
+      begin
+        int start = core_cycle;
+        while (pending_cpl() > 0 && core_cycle - start < 300)
+          @(posedge core_clk);
+        if (pending_cpl() > 0)
+          fail($sformatf("%0d completions still held %0d cycles after host_cpl_ready rose, with %0d bursts completed behind them and %0d owed a write response: an entry waits only for the write responses of bursts ahead of its PDU",
+                         pending_cpl(), core_cycle - start, b_count - bursts_before, aw_count - b_count));
+      end
+
+      // the rest of both commands, each closed by SUCCESS
+      interleave(1, 1460);
+      drain();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // CCCID of 512 or more against a context left with LAST_PDU and SUCCESS
+
+    task automatic run_cccid_range();
+      int conn = 69;
+      int others[5] = '{64, 65, 66, 67, 68};
+
+      open_conn(conn, 1, 1);
+      foreach (others[i])
+        open_conn(others[i], i % 2, i < 3);
+      issue(conn, 274, 4096);
+      foreach (others[i])
+        issue(others[i], 280 + i, 1 << 16);
+      wait_capsules();
+
+      // The last PDU of command 274 fails its data digest, so the context stays valid with that PDU's
+      // flags. The next PDU names CCCID 274 + 11 * 512 and must leave it alone.
+      append(conn, next_c2h(274, 40));
+      append(conn, next_c2h(274, 30, 1, 1, 0, 1));
+      append(conn, c2h_data(274 + 11 * 512, 11, random_bytes(19), 1, 1));
+
+      // Every byte of the connection in a segment of its own, with others' beats between. Before each
+      // digest byte of the last PDU the connection stays away long enough for its parse state to be
+      // stored and read back.
+      while (streams[conn].size() > 0) begin
+        emit_segment(conn, 1);
+        repeat ((streams[conn].size() inside {[1:4]}) ? rand_range(12, 16) : rand_range(1, 3)) begin
+          int pick = rand_range(0, 4);
+          int other = others[pick];
+          if (streams[other].size() == 0) begin
+            append(other, next_c2h(280 + pick, rand_range(20, 100)));
+            if (chance(30))
+              append(other, r2t($urandom, model.conn_hd[other]));
+          end
+          emit_segment(other, 1);
+        end
+      end
+      foreach (others[i])
+        while (streams[others[i]].size() > 0)
+          emit_segment(others[i], 1);
+      drain();
+
+      // the untouched context takes the command's closing PDU
+      append(conn, next_c2h(274, 20, 1, 1));
+      emit_segment(conn, streams[conn].size());
+      drain();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset while the FIFO handshake of a net reset is being released
+
+    task automatic run_reset_handshake();
+      int        closed = 200;
+      int        conn = 201;
+      bit [31:0] beats;
+      bit [31:0] dropped;
+
+      set_net_period(2.0 + 0.6 * real'($urandom % 1001) / 1000.0);
+      sqe_gap = 60;
+      for (int round = 0; round < 8; round++) begin
+        int offset = 13 + round;
+        int length = rand_range(1, 6);
+
+        // beats of a closed connection and submission entries keep coming
+        hold_sources(0);
+        for (int i = 0; i < 100; i++) begin
+          rx_beat_t beat;
+          beat.data = {8{$urandom}};
+          beat.conn = closed;
+          beat.bytes = 32;
+          beat.last = 1;
+          rx_queue.push_back(beat);
+        end
+        for (int i = 0; i < 4; i++)
+          push_sqe(conn, sqe(400 + 4 * round + i, allocate(512), 512));
+        wait_cycles(30);
+
+        // one net cycle of net_rst_n, then the core reset
+        assert_net_reset();
+        release_net_reset();
+        wait_cycles(offset - 1);
+        assert_core_reset();
+        repeat (length) @(negedge core_clk);
+        release_core_reset();
+        wait_cycles(60);
+
+        // only beats taken after the net side has stopped and started again are counted
+        hold_sources(1);
+        wait_cycles(40);
+        read_reg(REG_COUNTERS + 4 * C_RX_BEATS, beats);
+        read_reg(REG_COUNTERS + 4 * C_RX_DROPPED, dropped);
+        if (beats != model.counter[C_RX_BEATS] || dropped != model.counter[C_RX_DROPPED])
+          fail($sformatf("RX_BEATS %0d and RX_DROPPED %0d after a core reset of %0d cycles, %0d cycles after net_rst_n rose, expected %0d and %0d: beats accepted after core_rst_n fell must be emptied with the FIFO",
+                         beats, dropped, length, offset, model.counter[C_RX_BEATS], model.counter[C_RX_DROPPED]));
+      end
+      sqe_gap = 0;
+      hold_sources(0);
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset at any point of a cycle with the host outputs high
+
+    string reset_output_names[5] = '{"host_bready", "host_cpl_valid", "host_r2t_valid", "host_awvalid", "host_wvalid"};
+
+    // Judged from 1 ps after core_rst_n falls and after every change while it stays low
+    task automatic watch_reset_outputs();
+      while (!retired) begin
+        realtime  fall;
+        bit [4:0] reported;
+        @(negedge core_rst_n);
+        if (retired)
+          break;
+        fall = $realtime;
+        reported = '0;
+        #0.001;
+        while (core_rst_n === 1'b0) begin
+          bit [4:0] low = {host_bready === 1'b0, host_cpl_valid === 1'b0, host_r2t_valid === 1'b0,
+                           host_awvalid === 1'b0, host_wvalid === 1'b0};
+          for (int i = 0; i < 5; i++)
+            if (!low[4 - i] && !reported[4 - i]) begin
+              reported[4 - i] = 1;
+              fail($sformatf("%s is %b %0.3f ns after core_rst_n fell: every valid of the core domain and host_bready are low while it is in reset",
+                             reset_output_names[i], i == 0 ? host_bready : i == 1 ? host_cpl_valid :
+                             i == 2 ? host_r2t_valid : i == 3 ? host_awvalid : host_wvalid, $realtime - fall));
+            end
+          @(host_bready or host_cpl_valid or host_r2t_valid or host_awvalid or host_wvalid or core_rst_n);
+          #0.001;
+        end
+      end
+    endtask
+
+    task automatic run_reset_ports();
+      int conn = 170;
+
+      fork
+        watch_reset_outputs();
+      join_none
+      for (int round = 0; round < 12; round++) begin
+        bit  held = round % 2;
+        int  cid = 480 + round;
+        int  percent = rand_range(2, 92);
+        bit  address = round % 4 == 3;
+
+        // kept clear of both clock edges
+        if (percent >= 48)
+          percent += 5;
+        if (held) begin
+          open_conn(conn, 0, 0);
+          issue(conn, cid, 4096);
+          wait_capsules();
+          cpl_ready_pct = 0;
+          r2t_ready_pct = 0;
+          if (address)
+            awready_pct = 0;
+          else
+            wready_pct = 0;
+          append(conn, capsule_resp(rand_range(512, 65535), 0));
+          append(conn, r2t($urandom, 0));
+          append(conn, next_c2h(cid, 200));
+          emit_segment(conn, streams[conn].size());
+          begin
+            int start = core_cycle;
+            while (!(host_cpl_valid === 1'b1 && host_r2t_valid === 1'b1 &&
+                     (address ? host_awvalid : host_wvalid) === 1'b1) && core_cycle - start < 500)
+              @(posedge core_clk);
+            if (core_cycle - start >= 500)
+              fail($sformatf("host_cpl_valid %b host_r2t_valid %b host_awvalid %b host_wvalid %b, not held high by back-pressure",
+                             host_cpl_valid, host_r2t_valid, host_awvalid, host_wvalid));
+          end
+          wait_cycles(rand_range(2, 8));
+        end else
+          wait_cycles(rand_range(10, 30));
+
+        hold_sources(1);
+        assert_core_reset(core_period * percent / 100.0);
+        repeat (3) @(negedge core_clk);
+        release_core_reset();
+        cpl_ready_pct = 100;
+        r2t_ready_pct = 100;
+        awready_pct = 100;
+        wready_pct = 100;
+        hold_sources(0);
+        drain();
+      end
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Receive rate with the segments of several connections in turn
+
+    task automatic rate_case(int count, bit fixed, int first_conn, int first_cid, inout real lowest);
+      string label = $sformatf("receive rate of %0d connections in turn, segments of 33 to 1460 bytes", count);
+      int    sent = 0;
+
+      if (fixed)
+        label = $sformatf("receive rate of %0d connections in turn, segments of 1440 bytes", count);
+
+      // Neighbours in the turn have CCCIDs of opposite parity, so two headers on one context bank are
+      // always a whole segment apart.
+      for (int i = 0; i < count; i++) begin
+        open_conn(first_conn + i, chance(50), chance(50));
+        issue(first_conn + i, first_cid + i, 1 << 18);
+      end
+      wait_capsules();
+      while (sent < 48000)
+        for (int i = 0; i < count; i++) begin
+          int conn = first_conn + i;
+          int length = fixed ? 1440 : rand_range(33, 1460);
+          while (streams[conn].size() < length)
+            append(conn, next_c2h(first_cid + i, rand_range(1000, 8000)));
+          emit_segment(conn, length);
+          sent += length;
+        end
+
+      // the net side is faster than the core, so the receive FIFO never runs empty in the window
+      wait_cycles(40);
+      measure_ratio(label, C_RX_BEATS, C_RX_BUSY, 1000, 0.995, 0);
+      $display("%s: %0.4f beat per busy cycle", label, measured_ratio);
+      if (measured_ratio < lowest)
+        lowest = measured_ratio;
+      drain();
+
+      // the connections stop inside their last PDU
+      for (int i = 0; i < count; i++)
+        streams[first_conn + i].delete();
+    endtask
+
+    task automatic run_interleave_rate();
+      real lowest = 2.0;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      rate_case(2, 0, 180, 100, lowest);
+      rate_case(2, 1, 182, 102, lowest);
+      rate_case(16, 0, 190, 120, lowest);
+      rate_case(16, 1, 210, 140, lowest);
+      $display("FIGURE interleave_rx_beats_per_cycle %0.4f", lowest);
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
   endclass
 
   nto_bench bench = new;
@@ -3008,27 +3420,84 @@ module asity_nto_tb;
     bench.net_sample();
   end
 
+  // A core reset inside a cycle, asserted here so that the design sees the change at once
+  always @(negedge core_clk)
+    if (core_reset_delay >= 0.0) begin
+      #(core_reset_delay);
+      core_rst_n = 1'b0;
+      core_rst_n_drive = 1'b0;
+      core_reset_delay = -1.0;
+    end
+
   // Early stop
   always @(posedge core_clk)
     if (errors >= 12 && !finished)
       bench.finish_run();
 
+  // Tests named together (+test=reset_core,reset_ports) run in turn. Each gets
+  // a fresh bench and model and starts from the full reset, as if alone.
+  task automatic next_test(real net_period_default);
+    bench.retired = 1;
+    checks_on = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    core_reset_delay = -1.0;
+    net_period = net_period_default;
+    net_settle = net_period / 8.0;
+    model = new;
+    bench = new;
+  endtask
+
   initial begin
+    string names;
+    real   net_period_default;
+    net_period_default = net_period;
     $timeformat(-9, 3, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", names));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    void'($urandom(seed));
-    fork
-      begin
-        #(200us);
-        bench.fail("watchdog expired");
-        bench.finish_run();
-      end
-    join_none
+    if (names == "")
+      names = test_name;
+    begin
+      automatic int start = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          test_list.push_back(names.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     bench.check_crc_vectors();
     bench.check_counter_rule();
-    bench.start_run();
+    foreach (test_list[i]) begin
+      if (i > 0)
+        next_test(net_period_default);
+      test_errors_base = errors;
+      test_index = i;
+      test_name = test_list[i];
+      void'($urandom(seed));
+      fork
+        begin
+          automatic int mine = i;
+          #(200us);
+          if (test_index == mine && !finished) begin
+            bench.fail("watchdog expired");
+            bench.finish_run();
+          end
+        end
+      join_none
+      bench.start_run();
+      run_test();
+      if (test_list.size() > 1)
+        $display("test %s: %s, %0d errors, ends at core cycle %0d", test_name,
+                 (errors == test_errors_base) ? "pass" : "fail", errors - test_errors_base, core_cycle);
+      if (errors != test_errors_base)
+        failed_tests = (failed_tests == "") ? test_name : {failed_tests, ",", test_name};
+      test_errors_base = errors;
+    end
+    bench.finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload":    bench.run_workload();
       "returns":     bench.run_returns();
@@ -3042,10 +3511,14 @@ module asity_nto_tb;
       "errors":      bench.run_errors();
       "csr":         bench.run_csr();
       "random":      bench.run_random();
+      "cpl_hold":    bench.run_cpl_hold();
+      "cccid_range": bench.run_cccid_range();
+      "reset_handshake": bench.run_reset_handshake();
+      "reset_ports": bench.run_reset_ports();
+      "interleave_rate": bench.run_interleave_rate();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
-    bench.finish_run();
-  end
+  endtask
 
 endmodule
 

@@ -186,6 +186,7 @@ package nto_ref_model;
     c2h_start        open_start[CONNECTIONS];
     bit              beat_placed;
     longint unsigned beat_last_addr;
+    longint unsigned beat_span_first;
     bit              pdu_complete[CONNECTIONS];
     cpl_entry        open_report[CONNECTIONS];
 
@@ -206,12 +207,20 @@ package nto_ref_model;
     int         line_cid[longint unsigned];
     longint     pending_bytes;
 
+    // Older values of bytes placed again before they were written, oldest first
+    u8          byte_older[longint unsigned][$];
+
     // Where a write burst may end early: a PDU's last data byte, the last data
     // byte of a PDU in a receive beat, and a PDU's first data byte
     bit [31:0]  line_pdu_end[longint unsigned];
     bit [31:0]  line_beat_end[longint unsigned];
     bit [31:0]  line_pdu_first[longint unsigned];
     c2h_start   start_at[longint unsigned];
+
+    // The end of the last full host word of a beat whose data goes on into a
+    // partial word, with the beat's number, and bytes placed more than once
+    int         word_end_beat[longint unsigned];
+    bit [31:0]  line_again[longint unsigned];
 
     // Transmit source state
     bit         sqe_half;
@@ -271,6 +280,7 @@ package nto_ref_model;
         line_expect[line] &= line_written[line];
         line_optional[line] &= line_written[line];
       end
+      byte_older.delete();
     endfunction
 
     // A net reset lets queued entries and issued bursts finish, so what is
@@ -391,8 +401,12 @@ package nto_ref_model;
           break;
         rx_byte(c, data[8*i +: 8], seq);
       end
-      if (beat_placed)
+      if (beat_placed) begin
+        longint unsigned word_start = {beat_last_addr[63:5], 5'd0};
         line_beat_end[beat_last_addr >> 5][beat_last_addr[4:0]] = 1;
+        if (beat_last_addr[4:0] != 5'd31 && beat_span_first < word_start)
+          word_end_beat[word_start - 1] = seq;
+      end
     endfunction
 
     function void rx_byte(int c, u8 value, int seq);
@@ -424,6 +438,8 @@ package nto_ref_model;
         PH_DATA: begin
           if (place_ok[c]) begin
             longint unsigned addr = place_addr[c];
+            if (!beat_placed || open_start[c] != null || addr != beat_last_addr + 1)
+              beat_span_first = addr;
             expect_byte(addr, value, pdu_cid[c]);
             if (open_start[c] != null) begin
               open_start[c].data_seq = seq;
@@ -600,6 +616,12 @@ package nto_ref_model;
         line_pdu_end[line] = '0;
         line_beat_end[line] = '0;
         line_pdu_first[line] = '0;
+        line_again[line] = '0;
+      end
+      if (line_expect[line][lane]) begin
+        line_again[line][lane] = 1;
+        if (!line_written[line][lane])
+          byte_older[addr].push_back(line_data[line][8*lane +: 8]);
       end
       if (!(line_expect[line][lane] && !line_optional[line][lane] && !line_written[line][lane]))
         pending_bytes++;
@@ -610,9 +632,12 @@ package nto_ref_model;
       line_cid[line] = cid;
     endfunction
 
-    // Checks one write beat and returns an empty string or the fault
+    // Checks one write beat and returns an empty string or the fault. A byte
+    // placed again before it was written may still get an older value, which
+    // the newer one must then follow, so memory ends as in receive order.
     function string check_write(longint unsigned line, bit [255:0] data, bit [31:0] strobes,
                                 output int cid, output int bytes);
+      bit [31:0] latest = '0;
       bytes = $countones(strobes);
       cid = -1;
       if (strobes == 0)
@@ -621,18 +646,31 @@ package nto_ref_model;
         return $sformatf("write to 0x%0h strobes %h where no payload is due", line << 5, strobes);
       cid = line_cid[line];
       for (int lane = 0; lane < 32; lane++) begin
+        longint unsigned addr = (line << 5) + lane;
+        u8               value = data[8*lane +: 8];
+        int              older = -1;
         if (!strobes[lane])
           continue;
         if (!line_expect[line][lane])
-          return $sformatf("write to 0x%0h (lane %0d) where no payload is due", (line << 5) + lane, lane);
+          return $sformatf("write to 0x%0h (lane %0d) where no payload is due", addr, lane);
         if (line_written[line][lane])
-          return $sformatf("second write to 0x%0h", (line << 5) + lane);
-        if (data[8*lane +: 8] != line_data[line][8*lane +: 8])
-          return $sformatf("write to 0x%0h wrote %02h, expected %02h", (line << 5) + lane,
-                           data[8*lane +: 8], line_data[line][8*lane +: 8]);
+          return $sformatf("second write to 0x%0h", addr);
+        if (value == line_data[line][8*lane +: 8]) begin
+          latest[lane] = 1;
+          byte_older.delete(addr);
+          continue;
+        end
+        if (byte_older.exists(addr))
+          foreach (byte_older[addr][i])
+            if (older < 0 && byte_older[addr][i] == value)
+              older = i;
+        if (older < 0)
+          return $sformatf("write to 0x%0h wrote %02h, expected %02h", addr, value, line_data[line][8*lane +: 8]);
+        for (int i = 0; i <= older; i++)
+          void'(byte_older[addr].pop_front());
       end
-      pending_bytes -= $countones(strobes & ~line_optional[line]);
-      line_written[line] |= strobes;
+      pending_bytes -= $countones(latest & ~line_optional[line]);
+      line_written[line] |= latest;
       return "";
     endfunction
 
