@@ -114,6 +114,10 @@ held/CID   9      header bytes held in the slot, or in C2HData payload the
                   command's CCCID[8:0]
 =========  =====  ==========================================================
 
+A C2HData whose CCCID is 512 or more has its own phase codes for data, pad
+and digest, so the range flag lasts to the PDU's end and ``ev_seg_range_err``
+comes with an end-only record too.
+
 Each connection also owns a 32-byte slot in the 256x256 RAM, which holds the
 bytes of a header (with its digest, 28 bytes at most) that a segment end has
 split. The slot is read only when the state word says bytes are held. On a
@@ -297,7 +301,15 @@ aligned to host addresses, with byte strobes. Placement issues an AW only for
 words that are already in the buffer, so every burst's data has been read
 from the receive FIFO and no burst waits for data behind another connection.
 A burst ends at a change of connection, at the end of the PDU's data, at four
-beats and at a 128-byte address boundary. The first burst of a PDU is issued
+beats and at a 128-byte address boundary. Where a connection's run stops in the
+middle of its PDU with a partial last word, that word is held in a 16-entry
+store instead and merged into the first word of the connection's next run, so
+a run of n beats of unaligned payload needs n W beats, not n + 1. A held word
+is written as a one-beat burst of its own before any completion that follows
+it in the receive stream, when the store is full, and when placement is idle,
+and a later word to the same host word takes its bytes from the held word's
+strobes, so memory ends as if written in receive order. A core reset drops
+held words, and ``STATUS[3]`` waits for the store to empty. The first burst of a PDU is issued
 as soon as its first word is complete or its run in the beat ends, instead of
 waiting for four beats, so that the latency bound holds.
 
@@ -305,7 +317,9 @@ The master uses one AXI ID, so B responses return in burst order. Bursts are
 numbered in the order of their payload, and at most 16 are outstanding. Each
 completion entry records the number of the last burst that carries payload
 read from the receive FIFO before the beat that caused the entry, and is
-presented only when the B responses up to that burst have arrived. Payload
+presented only when the B responses up to that burst have arrived. Burst
+numbers and marks are 7 bits wide, so placement waits while the oldest
+entry that has not left lies 48 bursts behind the bursts closed. Payload
 still in the write buffer therefore holds back a later completion, and a
 completion never reaches the host before the data it covers. The burst queue keeps each burst's CCCID. A B
 response other than OKAY sets that command's write-error flag, and the
@@ -347,8 +361,9 @@ functional register can become a scan flop (ASAP7 has no scan flop with an
 asynchronous reset). Datapath registers carry no reset.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
-output is ANDed at the port with its domain's synchronized reset, so it falls
-as soon as the reset asserts, and every valid output of the domain is low.
+and valid output, and ``host_bready``, is ANDed at the port with its domain's
+synchronized reset (for the core domain a copy of its own, ``core_port_rst_n``),
+so it falls as soon as the reset asserts.
 The ``cfg_clk`` reset is also asserted while ``core_rst_n`` is, because the
 divider stops then.
 
@@ -368,13 +383,17 @@ A reset of one domain alone does this:
   always sees WLAST, and queued completions and R2Ts are still presented.
 - ``cfg_rst_n`` resets only the AXI4-Lite slave, and an access in progress
   gets no response. The registers belong to ``core_rst_n``, so traffic goes
-  on.
+  on. The core side sees the cfg reset only through a ``core_clk``
+  synchronizer of its own, so a write that the reset catches is applied whole
+  or not at all.
 
 A two-clock FIFO empties with a four-phase handshake. Each side passes its
 in-reset flag to the other through a synchronizer, and holds its pointers and
 its ready low until it has seen the other side's flag rise and fall. A reset
 pulse of one cycle on either side therefore cannot release that side against
-the other side's old pointer.
+the other side's old pointer. A core reset that comes while the core end
+releases is held until the net end's acknowledgement has fallen, and then
+starts a flush of its own.
 
 Throughput and latency
 ----------------------
