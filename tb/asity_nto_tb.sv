@@ -198,6 +198,7 @@ module asity_nto_tb;
     realtime   aw_edge;
     int        aw_index;
     int        stalls;
+    int        place_waits;
     longint    last_byte = -1;
     bit        holds_first = 0;
     c2h_start  starts[$];
@@ -231,6 +232,10 @@ module asity_nto_tb;
   // Receive latency bounds in core cycles: from the FIFO read, and from the net handshake
   localparam int READ_LATENCY_LIMIT = 12;
   localparam int NET_LATENCY_LIMIT = 18;
+
+  // Beats of one PDU's data that must come ahead of a beat before its run is
+  // known to go on, which covers the drain of any earlier stall of placement
+  localparam int RUN_LEAD_BEATS = 40;
 
   u8 crc_vectors[0:143];
 
@@ -387,9 +392,12 @@ module asity_nto_tb;
     int         uncertain_conn = -1;
     int         last_activity = 0;
 
-    // Beats whose run goes on into the next beat, because that beat of the same
-    // connection came while the receive FIFO was full or had been a moment before
-    bit         rx_runs_on[int];
+    // Beats whose run goes on into the next beat unless placement waited, with
+    // the count of waits at the take of the first beat of their lead
+    int         rx_runs_on[int];
+    int         rx_take_waits[int];
+    int         rx_data_beats = 0;
+    int         place_waits = 0;
     int         rx_last_conn = -1;
     int         rx_calm = 0;
     realtime    rx_full_time = -1000.0;
@@ -504,6 +512,14 @@ module asity_nto_tb;
       // write-channel stalls and a full burst window count as contention for the latency
       if (host_awready !== 1'b1 || host_wready !== 1'b1 || aw_count - b_count >= 16)
         stall_count++;
+
+      // Anything that can hold placement up, and with it the FIFO reads. The
+      // completion and R2T queues are judged from the model, which counts
+      // entries that placement has not reached yet.
+      if (host_awready !== 1'b1 || host_wready !== 1'b1 || aw_count - b_count >= 16 || !core_rst_n ||
+          (host_cpl_valid && host_cpl_ready !== 1'b1) || (host_r2t_valid && host_r2t_ready !== 1'b1) ||
+          model.cpl_q.size() >= 3 || model.r2t_q.size() >= 2 || csr_awvalid || csr_wvalid)
+        place_waits++;
     endtask
 
     // Pairs a FIFO read with the oldest accepted beat of the same content. Beats
@@ -645,6 +661,7 @@ module asity_nto_tb;
           $display("%t AW 0x%0h length %0d from %t", $realtime, host_awaddr, host_awlen + 1, burst.aw_edge);
         burst.aw_index = aw_presented;
         burst.stalls = stall_count;
+        burst.place_waits = place_waits;
         bursts.push_back(burst);
       end else if (host_awaddr !== aw_addr_shown || host_awlen !== aw_len_shown) begin
         fail("AW payload changed while host_awvalid waited");
@@ -770,7 +787,8 @@ module asity_nto_tb;
       if (model.line_pdu_end[line][lane] || model.line_beat_end[line][lane])
         return;
       if (lane == 31 && model.word_end_beat.exists(burst.last_byte) &&
-          !rx_runs_on.exists(model.word_end_beat[burst.last_byte]))
+          !(rx_runs_on.exists(model.word_end_beat[burst.last_byte]) &&
+            rx_runs_on[model.word_end_beat[burst.last_byte]] == burst.place_waits))
         return;
       if (burst.len == 0 && lane < 31 && model.line_again[line][lane + 1])
         return;
@@ -1099,6 +1117,7 @@ module asity_nto_tb;
         unread.push_back('{-1, beat.conn, beat.bytes, beat.data});
       rx_lost++;
       rx_last_conn = -1;
+      rx_data_beats = 0;
     endfunction
 
     function automatic void take_rx_beat(rx_beat_t beat);
@@ -1111,11 +1130,7 @@ module asity_nto_tb;
       if (probe_armed && probe_time < 0)
         probe_time = $realtime + net_period / 2.0 - net_settle;
 
-      // The FIFO held 64 beats at most 32 core cycles ago, so the last beat has
-      // 30 or more ahead of it and this one is read right behind it.
-      if (beat.conn == rx_last_conn && $realtime - rx_full_time <= 32.0 * core_period)
-        rx_runs_on[rx_seq - 1] = 1;
-      rx_last_conn = beat.conn;
+      rx_take_waits[rx_seq] = place_waits;
       if (beat.conn == uncertain_conn) begin
         // the connection opens or closes around this beat, so parse it and accept either outcome
         int cpl_before = model.cpl_q.size();
@@ -1125,8 +1140,24 @@ module asity_nto_tb;
         model.conn_open[uncertain_conn] = was_open;
         for (int i = cpl_before; i < model.cpl_q.size(); i++)
           model.cpl_q[i].optional = 1;
-      end else
+        rx_data_beats = 0;
+      end else begin
+        int  phase_before = model.phase[beat.conn];
+        int  left_before = model.left[beat.conn];
+        bit  data_only;
         model.rx_beat(beat.conn, beat.data, beat.bytes, rx_seq);
+        data_only = phase_before == PH_DATA && model.phase[beat.conn] == PH_DATA && model.place_ok[beat.conn] &&
+                    left_before - model.left[beat.conn] == beat.bytes;
+        rx_data_beats = !data_only ? 0 : (beat.conn == rx_last_conn) ? rx_data_beats + 1 : 1;
+      end
+
+      // The FIFO held 64 beats at most 32 core cycles ago, so the last beat had
+      // 30 or more ahead of it and this one was in the FIFO when it was read. The
+      // reads then go on unless placement waited, which the lead of plain data
+      // beats and the count of waits up to the burst's AW rule out.
+      if (rx_data_beats >= RUN_LEAD_BEATS + 2 && $realtime - rx_full_time <= 32.0 * core_period)
+        rx_runs_on[rx_seq - 1] = rx_take_waits[rx_seq - 1 - RUN_LEAD_BEATS];
+      rx_last_conn = beat.conn;
       rx_seq++;
     endfunction
 
