@@ -89,7 +89,7 @@
       "+test=reset_cfg",
       "+test=pulses",
       "+test=backpressure,cpl_hold",
-      "+test=errors",
+      "+test=errors,overlap",
       "+test=csr",
       "+test=random +seed=7"
     ]

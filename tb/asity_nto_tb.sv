@@ -2878,6 +2878,119 @@ module asity_nto_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Overlapping host buffers
+
+    function automatic void issue_at(int conn, int cid, longint unsigned addr, longint unsigned length);
+      cmd_addr[cid] = addr;
+      cmd_len[cid] = length;
+      cmd_conn[cid] = conn;
+      cmd_next[cid] = 0;
+      push_sqe(conn, sqe(cid, addr, length));
+    endfunction
+
+    // Emits a connection's stream up to the end of a data offset of its single C2HData
+    function automatic void emit_to(int conn, int header_bytes, ref int sent, input int offset);
+      if (header_bytes + offset > sent) begin
+        emit_segment(conn, header_bytes + offset - sent);
+        sent = header_bytes + offset;
+      end
+    endfunction
+
+    // Two commands on two connections whose buffers are shifted by less than a host word, with
+    // segments that take turns. Each turn of the first stops mid-PDU in a partial word, which is
+    // held, and the second's next turn writes part of that word. The second command ends in a
+    // held word in about a third of the rounds, so that its SUCCESS loads the held word for
+    // eviction in the step that writes over it, and a word later in another third.
+    task automatic run_overlap();
+      int first_conn = 210;
+      int second_conn = 211;
+      int rounds = 48;
+      int modes[3] = '{0, 0, 0};
+
+      set_net_period(0.8);
+      open_conn(first_conn, 0, 0);
+      open_conn(second_conn, 1, 0);
+      for (int round = 0; round < rounds; round++) begin
+        longint unsigned base = ((host_next >> 12) + 1) << 12;
+        longint unsigned first_addr = base + 64 + rand_range(1, 31);
+        int              shift = rand_range(1, 31) * (chance(50) ? 1 : -1);
+        int              length = rand_range(180, 420);
+        issue_at(first_conn, 300 + 2 * round, first_addr, length);
+        issue_at(second_conn, 301 + 2 * round, first_addr + shift, length + 160);
+        host_next = base + 4096;
+      end
+      wait_capsules();
+
+      for (int round = 0; round < rounds; round++) begin
+        int              first_cid = 300 + 2 * round;
+        int              second_cid = 301 + 2 * round;
+        longint unsigned first_addr = cmd_addr[first_cid];
+        int              shift = int'(cmd_addr[second_cid] - first_addr);
+        int              length = int'(cmd_len[first_cid]);
+        int              mode = rand_range(0, 2);
+        int              first_header = 24;
+        int              second_header = 28;
+        int              first_sent = 0;
+        int              second_sent = 0;
+        int              second_length = -1;
+        int              turns[$];
+        int              final_turn = -1;
+        int              stop;
+        bytes_t          payload;
+
+        // turn ends of the first command, and the turn in which the second ends
+        stop = rand_range(45, 90);
+        while (stop < length - 20) begin
+          turns.push_back(stop);
+          stop += rand_range(33, 90);
+        end
+        if (mode < 2 && turns.size() > 1) begin
+          longint unsigned held_end;
+          longint unsigned held_start;
+          longint unsigned end_addr;
+          final_turn = rand_range(1, turns.size() - 1);
+          held_end = first_addr + turns[final_turn] - 1;
+          held_start = {held_end[63:5], 5'd0};
+          end_addr = (mode == 0) ? held_start + rand_range(0, int'(held_end - held_start)) : held_start + rand_range(64, 95);
+          second_length = int'(end_addr - (first_addr + shift)) + 1;
+        end
+        if (second_length < 24) begin
+          mode = 2;
+          final_turn = -1;
+          second_length = length + 64;
+        end
+        modes[mode]++;
+
+        payload.delete();
+        for (int i = 0; i < length; i++)
+          payload.push_back(u8'($urandom) & 8'h7F);
+        append(first_conn, c2h_data(first_cid, 0, payload, 0, 0, 1, 1));
+        payload.delete();
+        for (int i = 0; i < second_length; i++)
+          payload.push_back(u8'($urandom) | 8'h80);
+        append(second_conn, c2h_data(second_cid, 0, payload, 1, 0, 1, 1));
+
+        foreach (turns[k]) begin
+          int offset = turns[k] - shift + rand_range(-6, 6);
+          emit_to(first_conn, first_header, first_sent, turns[k]);
+          if (final_turn >= 0 && k > final_turn)
+            continue;
+          if (k == final_turn)
+            offset = second_length;
+          else if (final_turn >= 0 && offset > second_length - 12)
+            offset = second_length - 12;
+          emit_to(second_conn, second_header, second_sent, offset);
+        end
+        emit_to(first_conn, first_header, first_sent, length);
+        emit_to(second_conn, second_header, second_sent, second_length);
+      end
+      $display("overlap: %0d rounds, %0d ending in a held word, %0d a word after it, %0d after the first", rounds,
+               modes[0], modes[1], modes[2]);
+      drain();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Register map
 
     task automatic run_csr();
@@ -3540,6 +3653,7 @@ module asity_nto_tb;
       "pulses":      bench.run_pulses();
       "backpressure": bench.run_backpressure();
       "errors":      bench.run_errors();
+      "overlap":     bench.run_overlap();
       "csr":         bench.run_csr();
       "random":      bench.run_random();
       "cpl_hold":    bench.run_cpl_hold();

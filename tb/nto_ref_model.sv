@@ -204,11 +204,15 @@ package nto_ref_model;
     bit [31:0]  line_expect[longint unsigned];
     bit [31:0]  line_optional[longint unsigned];
     bit [31:0]  line_written[longint unsigned];
-    int         line_cid[longint unsigned];
+    bit [31:0][15:0] line_cid[longint unsigned];
     longint     pending_bytes;
 
     // Older values of bytes placed again before they were written, oldest first
-    u8          byte_older[longint unsigned][$];
+    typedef struct packed {
+      bit [15:0] cid;
+      u8         value;
+    } older_t;
+    older_t     byte_older[longint unsigned][$];
 
     // Where a write burst may end early: a PDU's last data byte, the last data
     // byte of a PDU in a receive beat, and a PDU's first data byte
@@ -617,11 +621,12 @@ package nto_ref_model;
         line_beat_end[line] = '0;
         line_pdu_first[line] = '0;
         line_again[line] = '0;
+        line_cid[line] = '0;
       end
       if (line_expect[line][lane]) begin
         line_again[line][lane] = 1;
         if (!line_written[line][lane])
-          byte_older[addr].push_back(line_data[line][8*lane +: 8]);
+          byte_older[addr].push_back('{line_cid[line][lane], line_data[line][8*lane +: 8]});
       end
       if (!(line_expect[line][lane] && !line_optional[line][lane] && !line_written[line][lane]))
         pending_bytes++;
@@ -629,12 +634,14 @@ package nto_ref_model;
       line_expect[line][lane] = 1;
       line_optional[line][lane] = 0;
       line_written[line][lane] = 0;
-      line_cid[line] = cid;
+      line_cid[line][lane] = 16'(cid);
     endfunction
 
     // Checks one write beat and returns an empty string or the fault. A byte
     // placed again before it was written may still get an older value, which
     // the newer one must then follow, so memory ends as in receive order.
+    // Older values that are passed over are never written, so they count as
+    // written bytes of this beat, which keeps the completions' byte counts.
     function string check_write(longint unsigned line, bit [255:0] data, bit [31:0] strobes,
                                 output int cid, output int bytes);
       bit [31:0] latest = '0;
@@ -644,11 +651,11 @@ package nto_ref_model;
         return "";
       if (!line_expect.exists(line))
         return $sformatf("write to 0x%0h strobes %h where no payload is due", line << 5, strobes);
-      cid = line_cid[line];
       for (int lane = 0; lane < 32; lane++) begin
         longint unsigned addr = (line << 5) + lane;
         u8               value = data[8*lane +: 8];
         int              older = -1;
+        int              owner;
         if (!strobes[lane])
           continue;
         if (!line_expect[line][lane])
@@ -657,17 +664,25 @@ package nto_ref_model;
           return $sformatf("second write to 0x%0h", addr);
         if (value == line_data[line][8*lane +: 8]) begin
           latest[lane] = 1;
+          owner = line_cid[line][lane];
+          if (byte_older.exists(addr))
+            bytes += byte_older[addr].size();
           byte_older.delete(addr);
-          continue;
+        end else begin
+          if (byte_older.exists(addr))
+            foreach (byte_older[addr][i])
+              if (older < 0 && byte_older[addr][i].value == value)
+                older = i;
+          if (older < 0)
+            return $sformatf("write to 0x%0h wrote %02h, expected %02h", addr, value, line_data[line][8*lane +: 8]);
+          owner = byte_older[addr][older].cid;
+          bytes += older;
+          for (int i = 0; i <= older; i++)
+            void'(byte_older[addr].pop_front());
         end
-        if (byte_older.exists(addr))
-          foreach (byte_older[addr][i])
-            if (older < 0 && byte_older[addr][i] == value)
-              older = i;
-        if (older < 0)
-          return $sformatf("write to 0x%0h wrote %02h, expected %02h", addr, value, line_data[line][8*lane +: 8]);
-        for (int i = 0; i <= older; i++)
-          void'(byte_older[addr].pop_front());
+        if (cid >= 0 && owner != cid)
+          return $sformatf("write to 0x%0h carries payload of commands %0d and %0d", line << 5, cid, owner);
+        cid = owner;
       end
       pending_bytes -= $countones(latest & ~line_optional[line]);
       line_written[line] |= latest;
