@@ -1418,14 +1418,15 @@ module nto_place #(
     end
   end
 
-  // completion marks count the bursts closed before each entry and the held words evicted after it
+  // Completion marks count the bursts closed before each entry and the held words. Held words
+  // leave after every burst of the step, so where any are held an entry counts all of the step's.
   logic [6:0] mark_base;
 
   always_comb begin
     mark_base = bursts_closed_q + hold_owed;
     cpl_push = cpl_out;
     for (int e = 0; e < 2; e++) begin
-      cpl_push[e].mark = mark_base + cpl_out[e].mark;
+      cpl_push[e].mark = mark_base + (hold_owed != 7'd0 ? 7'(burst_count) : cpl_out[e].mark);
     end
   end
 
