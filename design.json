@@ -86,7 +86,7 @@
       "+test=mss",
       "+test=reset_core,reset_ports",
       "+test=reset_net,reset_handshake",
-      "+test=reset_cfg",
+      "+test=reset_cfg,cpl_held",
       "+test=pulses",
       "+test=backpressure,cpl_hold",
       "+test=errors,overlap",

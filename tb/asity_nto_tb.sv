@@ -318,6 +318,8 @@ module asity_nto_tb;
     int        error_cids[int];
     int        error_resp_toggle = 0;
     bit        b_hold = 0;
+    // least spacing of a B after the one before, by host word
+    int        b_gap[longint unsigned];
     bit [266:0] scan_frozen;
 
     // AXI bursts as the slave sees them
@@ -838,6 +840,8 @@ module asity_nto_tb;
         item.due = core_cycle + rand_range(b_delay_min, b_delay_max);
         if (item.due < last_due)
           item.due = last_due;
+        if (b_gap.exists(burst.addr >> 5) && item.due < last_due + b_gap[burst.addr >> 5])
+          item.due = last_due + b_gap[burst.addr >> 5];
         item.cid = burst.cid;
         item.bytes = burst.bytes;
         item.resp = 2'd0;
@@ -3264,6 +3268,124 @@ module asity_nto_tb;
       check_counters();
     endtask
 
+    // Data bytes of a C2HData to send before its run stops, so that the run's last beat completes one
+    // host word and leaves 8 or more bytes of the next, which placement then holds. The completion
+    // check counts acknowledged bytes, not bursts, so a held word must carry more bytes than the
+    // payload that follows the completion in its step, which is 7 bytes at most.
+    function automatic int held_stop(int header_bytes, int offset, int length);
+      for (int tries = 0; tries < 200; tries++) begin
+        int count = rand_range(33, length - 8);
+        int last = (header_bytes + count - 1) % 32 + 1;
+        int start = offset + count - last;
+        if (count >= last && start % 32 + last > 32 && (offset + count) % 32 >= 8)
+          return count;
+      end
+      return -1;
+    endfunction
+
+    // A completion in lane 0 of a step whose lane 1 closes a burst, while other connections have held
+    // words. Each round leaves 1 to 4 held words, then one beat of the ending connection carries the
+    // end of a CapsuleResp (or the data digest of a C2HData with LAST_PDU and SUCCESS), the next
+    // C2HData header and its first payload bytes, and nothing follows it. The held words' write
+    // responses come at least 2 cycles after the response before them, so a completion that counts
+    // one word too few shows up ahead of the last one.
+    task automatic run_cpl_held();
+      int capsule_conn = 40;
+      int digest_conn = 45;
+      int held_conns[4] = '{41, 42, 43, 44};
+      int rounds = 36;
+      int held_total = 0;
+      int digest_rounds = 0;
+
+      open_conn(capsule_conn, 0, 0);
+      open_conn(digest_conn, 0, 1);
+      open_conn(held_conns[0], 0, 0);
+      open_conn(held_conns[1], 1, 0);
+      open_conn(held_conns[2], 0, 1);
+      open_conn(held_conns[3], 1, 1);
+      cpl_ready_pct = 100;
+
+      for (int round = 0; round < rounds; round++) begin
+        int              cid = 64 + 6 * round;
+        int              held = rand_range(1, 4);
+        bit              digest_end = chance(50);
+        int              end_conn = digest_end ? digest_conn : capsule_conn;
+        int              stops[4];
+        int              tail;
+        int              first_bytes;
+        int              lead;
+        int              ending_length;
+        longint unsigned base;
+
+        b_delay_min = 0;
+        b_delay_max = rand_range(0, 3);
+
+        // commands
+        for (int i = 0; i < held; i++) begin
+          base = ((host_next >> 12) + 1) << 12;
+          issue_at(held_conns[i], cid + i, base + 64 + rand_range(1, 31), rand_range(120, 400));
+          host_next = base + 4096;
+        end
+        base = ((host_next >> 12) + 1) << 12;
+        issue_at(end_conn, cid + 4, base + 64 + rand_range(0, 31), rand_range(60, 300));
+        host_next = base + 4096;
+        if (digest_end) begin
+          base = ((host_next >> 12) + 1) << 12;
+          ending_length = rand_range(40, 200);
+          issue_at(end_conn, cid + 5, base + 64 + rand_range(0, 31), ending_length);
+          host_next = base + 4096;
+        end
+        wait_capsules();
+
+        // ending PDU and the next C2HData
+        if (digest_end) begin
+          int data_tail = rand_range(0, 2);
+          longint unsigned stop_addr = cmd_addr[cid + 5] + ending_length - data_tail;
+          append(end_conn, next_c2h(cid + 5, ending_length, 1, 1));
+          tail = data_tail + 4;
+          if (stop_addr % 32 != 0)
+            b_gap[(stop_addr - 1) >> 5] = rand_range(2, 6);
+          digest_rounds++;
+        end else begin
+          append(end_conn, capsule_resp(rand_range(512, 65535), 0));
+          tail = rand_range(1, 6);
+        end
+        first_bytes = rand_range(1, 8 - tail);
+        append(end_conn, next_c2h(cid + 4, int'(cmd_len[cid + 4]), 1, 1));
+        lead = streams[end_conn].size() - (tail + 24 + int'(cmd_len[cid + 4]) + 4 * model.conn_dd[end_conn]);
+        if (digest_end)
+          emit_segment(end_conn, lead);
+
+        // runs that stop mid-PDU inside a host word
+        for (int i = 0; i < held; i++) begin
+          int conn = held_conns[i];
+          int header_bytes = 24 + 4 * model.conn_hd[conn];
+          int length = int'(cmd_len[cid + i]);
+          append(conn, next_c2h(cid + i, length, 1, 1));
+          stops[i] = held_stop(header_bytes, int'(cmd_addr[cid + i] % 32), length);
+          if (stops[i] < 0)
+            continue;
+          emit_segment(conn, header_bytes + stops[i]);
+          b_gap[(cmd_addr[cid + i] + stops[i] - 1) >> 5] = rand_range(2, 6);
+          held_total++;
+        end
+
+        // A CapsuleResp waits only for payload that arrived before its header, so it starts after
+        // the held runs. The step under test then runs alone in placement.
+        if (!digest_end)
+          emit_segment(end_conn, lead);
+        emit_segment(end_conn, tail + 24 + first_bytes);
+        wait_cycles(150);
+
+        interleave(16, 400);
+        drain();
+        b_gap.delete();
+      end
+      $display("cpl_held: %0d rounds, %0d held words, %0d ending in a data digest", rounds, held_total,
+               digest_rounds);
+      check_counters();
+    endtask
+
     // ------------------------------------------------------------------------
     // CCCID of 512 or more against a context left with LAST_PDU and SUCCESS
 
@@ -3657,6 +3779,7 @@ module asity_nto_tb;
       "csr":         bench.run_csr();
       "random":      bench.run_random();
       "cpl_hold":    bench.run_cpl_hold();
+      "cpl_held":    bench.run_cpl_held();
       "cccid_range": bench.run_cccid_range();
       "reset_handshake": bench.run_reset_handshake();
       "reset_ports": bench.run_reset_ports();
