@@ -1,25 +1,26 @@
 Asity-NTO integration notes
 ===========================
 
-Asity-NTO is delivered as one flat hard block, ``asity_nto``. The DPU places
-two instances, one for each 200GbE port, each with its port's TCP engine
-against its west edge and the host fabric on its east side. The block's
-behaviour at its ports is specified in the *Asity-NTO interface*, and its
-floorplan, clocking and budgets in the *Asity-NTO plan*. These notes give
-what the chip must provide around each instance. Both instances use the same
-views, and each has its own clock, reset, scan and supply pins.
+Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.2
+delivers it as layout L2. The DPU places two instances, one for each 200GbE
+port, each with its port's TCP engine against its west edge and the host
+fabric on its east side. The block's behaviour at its ports is specified in
+the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
+*Asity-NTO plan*. These notes give what the chip must provide around each
+instance. Both instances use the same views, and each has its own clock,
+reset, scan and supply pins.
 
-Figures that come from a layout name the run. Run K6 is the layout of
-release 1.0 (its record is *Release 1.0*), and E2 is K6 with ECO 1, the
-layout of release 1.1 (*Release 1.1*, *ECO 1*). Figures still from run J1
-(its record is *Sign-off of run J1*) say so. Where a figure of K6 is given
-below, E2's is the same unless *Release 1.1* below says otherwise.
+Figures that come from a layout name the run, and L2's record is *Release
+1.2*. Run K6, the layout of release 1.0 (*Release 1.0*), and E2, K6 with
+ECO 1 and the layout of release 1.1 (*Release 1.1*, *ECO 1*), are named only
+where a figure is theirs.
 
 Pins and outline
 ----------------
 
-The outline is 306.2 x 193.3 um (runs J1 and K6), and the exact pin positions are in
-the LEF. Pins are at least two routing tracks (96 nm) apart:
+The die is 330.912 x 208.980 um with a core of 326.592 x 204.660 um (L2),
+and the exact pin positions are in the LEF. Pins are at least two routing
+tracks (96 nm) apart. L2's LEF places them as follows:
 
 =========  =====  =====  ===============================================  ==================
 edge       layer  pins   content                                          neighbour
@@ -64,21 +65,29 @@ taken to arrive at its own port registers at that same time. The chip's tree
 must therefore clock the host fabric's port registers at the mean arrival of
 ``core_clk`` inside the block, and the TCP engine's port registers at the
 mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
-from the pin to the registers (run K6, project clock report on sign-off's
+from the pin to the registers (run L2, project clock report on sign-off's
 parasitics, without derates):
 
 =============  ============  ============  ============  =====================
-clock          SS (ps)       TT (ps)       FF (ps)       spread at SS (ps)
+clock          SS (ps)       TT (ps)       FF (ps)       every sink at SS (ps)
 =============  ============  ============  ============  =====================
-``core_clk``   322.9         248.4         206.4         314.6 to 333.3
-``cfg_clk``    393.0         292.4         235.9         387.2 to 394.3
-``net_clk``    254.1         192.0         157.0         248.8 to 276.9
+``core_clk``   365.9         287.3         242.6         356.0 to 385.6
+``cfg_clk``    406.5         311.8         257.1         398.8 to 406.9
+``net_clk``    250.5         189.3         154.8         244.9 to 294.6
 =============  ============  ============  ============  =====================
 
 For example, if the spine's edge reaches the ``core_clk`` pin at time t at
-SS, the host fabric's port registers should see it at t + 323 ps. The port
-registers of each domain lie within 30 ps of their mean at every corner (run
-K6). The Liberty views carry the insertion delay in their arcs, so
+SS, the host fabric's port registers should see it at t + 366 ps. The
+``core_clk`` port registers lie within 19.7 ps of their mean at SS (14.8 ps
+at TT, 12.6 ps at FF), and the ``cfg_clk`` ones within 0.4 ps. The
+``net_clk`` port registers lie within 44.1 ps at SS (36.7 ps at TT,
+32.5 ps at FF), more than the 30 ps that the *Asity-NTO plan* allows, and
+the farthest is the read clock of a transmit FIFO macro
+(``u_tx_fifo/g_bank[0]``), which is late. The block's own timing includes
+that spread. Under the ``func`` constraints, port budgets included, L2's
+worst slack at SS is +8.9 ps for setup and +30.5 ps for hold (the header of
+the hand-off SDC).
+The Liberty views carry the insertion delay in their arcs, so
 chip-level timing with them shows how far the chip's trees are from this
 assumption.
 
@@ -102,7 +111,7 @@ change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
 The hand-off SDCs give these budgets as plain numbers against the clock edge
-at the pin. The clock arrival of run K6 at SS, at the register nearest each
+at the pin. The clock arrival of L2 at SS, at the register nearest each
 clock's mean, is added to each input delay and taken off each output delay.
 The ``cfg_clk`` delays count from that clock's own insertion at its divider
 mux, as STA counts a generated clock's delays. The first lines of each SDC
@@ -145,14 +154,18 @@ reset alone     effect
                 registers clear, ``cfg_clk`` stops and ``cfg_phase`` is low.
                 Both FIFOs empty, and the net side holds ``net_rx_ready`` and
                 ``net_tx_valid`` low until they have. The AXI4 master drops
-                any burst in progress.
+                any burst in progress. ``host_awvalid``, ``host_wvalid``,
+                ``host_bready``, ``host_cpl_valid`` and ``host_r2t_valid``
+                fall as soon as the pin is asserted.
 ``net_rst_n``   Both FIFOs empty, every connection is closed and the transmit
                 builder is aborted. Bursts already in the write buffer still
                 complete with their data, and queued completions and R2Ts
                 are still presented. ``host_sqe_ready`` and
                 ``host_txd_ready`` stay low until the FIFOs have emptied.
 ``cfg_rst_n``   Only the AXI4-Lite slave resets, and an access in progress
-                gets no response. Registers and traffic are unaffected.
+                gets no response. A write that the reset catches takes
+                effect whole or not at all. Registers and traffic are
+                otherwise unaffected.
 ==============  ==============================================================
 
 The host fabric's AXI4 port that the block's write master talks to must be
@@ -181,23 +194,23 @@ The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
 tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
 ``shift`` both are high, every scan register runs on ``scan_clk``, and
 ``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
-chains are 1,826 registers each (runs J1 and K6). Every stage inverts, but an even
-chain returns its input's polarity, so a pattern shifted in comes out
+chains are 2,226 registers each (L2, scan shift simulation). Every chain
+inverts its data an even number of times, so a pattern shifted in comes out
 unchanged after as many ``scan_clk`` cycles as the chain length.
 
 The ``cfg_clk`` divider register sits on ``core_clk`` ahead of the clock
 muxes, so in shift the tester must drive ``core_clk`` with the scan clock or
 hold it still. Shift timing assumes the same clock on both pins. Only shift
-is timed, and the block has no timed capture mode. The synchronizers, the
-divider and a few leftover registers are not in any chain, and the shift
-test lists them.
+is timed, and the block has no timed capture mode. In L2, 85 registers are
+not in any chain (the synchronizers, the divider and six sideband registers
+of the transmit FIFO), and the shift test lists them.
 
 Power
 -----
 
-The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 28 of each,
-1.6 um wide, alternating at a pitch of 10.8 um and running north to south
-over the whole core. The chip's grid must join every strap along its length.
+The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 30 of each
+in L2, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
+south over the whole core. The chip's grid must join every strap along its length.
 
 At the workload of the testbench, the block draws 207.8 mW at TT (run K6,
 sign-off's power, with the macros at their stated power), about 297 mA at
@@ -205,15 +218,17 @@ sign-off's power, with the macros at their stated power), about 297 mA at
 its own static drop is 1.53% on VDD and 1.50% on VSS (10.7 and 10.5 mV,
 run K6), against the 2% that the *Asity-NTO plan* allows it. The drop of the
 chip's grid up to those pins adds to the block's, so the chip's share of the
-chip-level limit must leave room for the block's 2%.
+chip-level limit must leave room for the block's 2%. L2 has about a fifth
+more registers than K6 (35,701 against 29,299 in synthesis), and its own
+power and drop are not yet measured.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database of release 1.1,
-layout E2, into ``build/handoff`` (``make handoff-1.0`` builds K6's). Each
-timing view is written in a session of its own corner, on sign-off's
-parasitics of the same layout.
+``make handoff`` builds the views from the routed database of release 1.2,
+layout L2, into ``build/handoff``. Each timing view is written in a session
+of its own corner, on sign-off's parasitics of the same layout. The views of
+K6 and E2 are built at tags ``v1.0`` and ``v1.1``.
 
 =============  ==============================================================
 view           content
@@ -241,7 +256,7 @@ The views leave out:
 - OCV on the outputs and uncertainty on the inputs. The models' setup and
   hold arcs carry the block's OCV derates but no clock uncertainty, and the
   clock-to-output arcs carry no derates (README, Liberty against the block,
-  run K6). The chip must not derate the block's checks again, must cover
+  run L2). The chip must not derate the block's checks again, must cover
   the clock-to-output arcs with its own cell derates, and must apply clock
   uncertainty at the block's pins of at least the block's own (28.24 ps
   setup on ``core_clk``, 56.47 ps on ``cfg_clk``, 38.4 ps on ``net_clk``,
@@ -257,39 +272,54 @@ The views leave out:
   figure that passes through them is an estimate at SS and FF.
 - The TT and FF port delays. The SDCs hold the arrivals of SS.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is ECO 1 on release 1.0's layout K6. Its one change is in the
-register block: the eight error counters (``RX_HDGST_ERR``, ``RX_DDGST_ERR``,
-``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``, ``TX_DISCARDED``,
-``TX_SQE_ERR`` and ``TX_FRAMING_ERR``) stop at 0xFFFFFFFF instead of
-wrapping, by the rule in the *Asity-NTO interface*, section "Registers".
-Software that takes differences of these counters between reads must treat
-0xFFFFFFFF as "at least this many" and clear the counter to restart it. The
-other ten counters wrap as before.
+Release 1.2 is layout L2, laid out afresh from repaired RTL that includes
+ECO 1's saturating counters. The chip sees these changes against release
+1.1:
 
-Nothing changes at the block's boundary. The outline, the pins and their
-order, the supply pins, the clock trees and every cell of release 1.0 stay
-where they were, and 418 gates are added in free sites. The LEF's 1,882 pins
-are equal to release 1.0's in shape, layer and direction, and the Liberty
-models have the same ports and arcs. Their values move where the patch
-loads a net that also drives a port: the ``csr_*`` ready and valid outputs
-come up to 6.6 ps later at SS (4.2 ps at TT, 3.0 ps at FF), ``cfg_phase``
-3.8 ps, some ``csr_rdata`` bits up to 3.4 ps, and the model's ``core_clk``
-minimum period 8.0 ps, from the counters' longer setup paths. These figures
-come from both releases' views written the same way (``make views-compare``,
-each corner with the routing extracted in its own session). The block
-still meets every port budget at every corner in both modes (sign-off's
-slack check on E2), and the chip must time the new models as it timed
-release 1.0's.
+- The die grows from 306.2 x 193.3 um to 330.912 x 208.980 um. Every pin
+  keeps its edge, layer and direction, and the clock pins and ``core_rst_n``
+  stay where the table above gives them, but the pin placer has placed the
+  others again along the longer edges. L2's LEF replaces K6's and E2's
+  pin for pin, and the M9 supply straps are now 30 of each net.
+- The clock trees are new. At SS the mean ``core_clk`` arrival is 43.0 ps
+  later than K6's and E2's (38.9 ps at TT, 36.2 ps at FF), ``cfg_clk``'s
+  13.5 ps later and ``net_clk``'s 3.6 ps earlier, so the chip must clock the
+  host fabric's port registers later than for release 1.1 (see `Clocks`_).
+- ``host_awvalid``, ``host_wvalid``, ``host_bready``, ``host_cpl_valid`` and
+  ``host_r2t_valid`` are ANDed with the port reset, so they fall as soon as
+  ``core_rst_n`` is asserted.
+- A write that ``cfg_rst_n`` catches takes effect whole or not at all.
+- While an entry waits at ``host_cpl``, placement closes at most 48 more
+  bursts and then stops receive until the entry leaves, so back-pressure on
+  ``host_cpl`` stops receive after that much payload.
+- A core reset that comes while the FIFO handshake is releasing is flushed
+  like any other.
+- A partial host word held at the end of a connection's run may be written
+  after later payload, as a burst of its own or with the connection's next
+  payload, and it then no longer carries the bytes that the later payload
+  has written (*Asity-NTO interface*, Host write master).
+- The eight error counters (``RX_HDGST_ERR``, ``RX_DDGST_ERR``,
+  ``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``, ``TX_DISCARDED``,
+  ``TX_SQE_ERR`` and ``TX_FRAMING_ERR``) stop at 0xFFFFFFFF, as ECO 1 made
+  them in release 1.1, and the other ten wrap. Software that takes
+  differences of these counters between reads must treat 0xFFFFFFFF as "at
+  least this many" and clear the counter to restart it.
+
+The Liberty models have the same 1,880 ports as release 1.1's, and every
+value in them is L2's, so the chip must time the block again with the new
+views.
 
 Sign-off state
 --------------
 
-The views of release 1.1 are those of layout E2. Release 1.1 is not signed
-off: the sign-off command's ``equiv`` check leaves 274 CRC digest registers,
-which ECO 1 does not touch, undecided between the release netlist and the
-resynthesized one, and that item stays open. Every other check passed on E2.
-The README, *Release 1.1* and *ECO 1* give the verdict and the open items.
-Release 1.0 (K6) is signed off, as *Release 1.0* records.
+The views of release 1.2 are those of layout L2, which is not signed off
+(*Release 1.2*): its RTL lets a completion pass a held word's write response
+in a rare case, which the RTL now repairs in a layout not yet signed off
+(L3), and the ``core_clk`` insertion and ``net_clk`` port spread miss their
+targets. Do not integrate release 1.2's views for silicon. Release 1.0 (K6)
+is signed off, as *Release 1.0* records. Release 1.1 (E2) is not, since the
+sign-off command's ``equiv`` check left 274 CRC digest registers undecided
+(*Release 1.1*, *ECO 1*).

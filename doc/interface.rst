@@ -192,8 +192,11 @@ Three rules order the channels:
   accepted, B not yet received); the receive side waits for a B before
   issuing a seventeenth.
 
-Bursts leave in receive order on one ID, so where two commands' buffers
-overlap, the payload later in the receive stream is written last.
+Where two commands' buffers overlap, the payload later in the receive stream
+is written last. Bursts leave on one ID in receive order, except that a partial
+host word at the end of a connection's run may be held and written later, as
+a burst of its own or with the connection's next payload; it then no longer
+carries the bytes that later payload has written.
 
 Payload placement is described under `Placement`_.
 

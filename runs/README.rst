@@ -35,13 +35,18 @@ K5     b8bb58f                    GDS         +15.4     0         +8.3       75 
 K6     b8bb58f                    GDS         +5.8      0         +8.8       56        0      23,218      `release_1.0.rst`_
 E1     K6 and ECO 1 (3662208)     GDS         +5.8      0         +8.8       \         0      \           `eco1.rst`_
 E2     K6 and ECO 1 (2a2727e)     GDS         +5.8      0         +8.8       \         0      23,257      `eco1.rst`_
+L1     53df94c                    GDS         +5.6      0         +0.4       52        0      \           `release_1.2.rst`_
+L2     80d8e06                    GDS         +14.0     0         +7.6       172       0      \           `release_1.2.rst`_
+L3     1b1fc51                    GDS         +13.9     0         +8.4       42        0      \           `release_1.2.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
 second (`signoff_i3.rst`_). J1 (flow of abc0121) was the third (`signoff_j1.rst`_). K6 (flow of f64a939) is
 the layout of release 1.0 (`release_1.0.rst`_); its area is the hold report's, after the ECO. E1 and E2 are
 ECO 1 on K6's final database, by a script and an incremental route with no global route of their own
-(`eco1.rst`_); E2 is the layout of release 1.1 (`release_1.1.rst`_), and its area is the hold report's. The records of J1 and K6
+(`eco1.rst`_); E2 is the layout of release 1.1 (`release_1.1.rst`_), and its area is the hold report's. L1 is the
+repaired RTL of release 1.2 without its store of held words, L2 adds the store, and L3 the
+completion-mark repair that L2's sign-off run led to (`release_1.2.rst`_). The records of J1 and K6
 give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
 the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
 kept. G is a placement alone, with the setup repair before the tree;
@@ -60,3 +65,4 @@ project's hold report.
 .. _release_1.0.rst: release_1.0.rst
 .. _eco1.rst: eco1.rst
 .. _release_1.1.rst: release_1.1.rst
+.. _release_1.2.rst: release_1.2.rst
