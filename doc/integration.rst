@@ -2,7 +2,7 @@ Asity-NTO integration notes
 ===========================
 
 Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.2
-delivers it as layout L2. The DPU places two instances, one for each 200GbE
+delivers it as layout L3. The DPU places two instances, one for each 200GbE
 port, each with its port's TCP engine against its west edge and the host
 fabric on its east side. The block's behaviour at its ports is specified in
 the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
@@ -10,16 +10,19 @@ the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
 instance. Both instances use the same views, and each has its own clock,
 reset, scan and supply pins.
 
-Figures that come from a layout name the run, and L2's record is *Release
-1.2*. Run K6, the layout of release 1.0 (*Release 1.0*), and E2, K6 with
+Figures that come from a layout name the run, and the records of L2 and L3
+are in *Release 1.2*. L3 differs from L2 only by one line of placement's
+RTL and was laid out by the same flow and floorplan; where a figure below
+names L2, it was not taken again on L3, and L3's views carry L3's own
+values. Run K6, the layout of release 1.0 (*Release 1.0*), and E2, K6 with
 ECO 1 and the layout of release 1.1 (*Release 1.1*, *ECO 1*), are named only
 where a figure is theirs.
 
 Pins and outline
 ----------------
 
-The die is 330.912 x 208.980 um with a core of 326.592 x 204.660 um (L2),
-and the exact pin positions are in the LEF. Pins are at least two routing
+The die is 330.804 x 208.980 um with a core of 326.484 x 204.660 um (L3;
+L2's was 0.108 um wider), and the exact pin positions are in the LEF. Pins are at least two routing
 tracks (96 nm) apart. L2's LEF places them as follows:
 
 =========  =====  =====  ===============================================  ==================
@@ -275,16 +278,16 @@ The views leave out:
 Release 1.2
 -----------
 
-Release 1.2 is layout L2, laid out afresh from repaired RTL that includes
+Release 1.2 is layout L3, laid out afresh from repaired RTL that includes
 ECO 1's saturating counters. The chip sees these changes against release
 1.1:
 
-- The die grows from 306.2 x 193.3 um to 330.912 x 208.980 um. Every pin
+- The die grows from 306.2 x 193.3 um to 330.804 x 208.980 um. Every pin
   keeps its edge, layer and direction, and the clock pins and ``core_rst_n``
   stay where the table above gives them, but the pin placer has placed the
-  others again along the longer edges. L2's LEF replaces K6's and E2's
+  others again along the longer edges. L3's LEF replaces K6's and E2's
   pin for pin, and the M9 supply straps are now 30 of each net.
-- The clock trees are new. At SS the mean ``core_clk`` arrival is 43.0 ps
+- The clock trees are new. On L2, at SS the mean ``core_clk`` arrival was 43.0 ps
   later than K6's and E2's (38.9 ps at TT, 36.2 ps at FF), ``cfg_clk``'s
   13.5 ps later and ``net_clk``'s 3.6 ps earlier, so the chip must clock the
   host fabric's port registers later than for release 1.1 (see `Clocks`_).
@@ -309,17 +312,18 @@ ECO 1's saturating counters. The chip sees these changes against release
   least this many" and clear the counter to restart it.
 
 The Liberty models have the same 1,880 ports as release 1.1's, and every
-value in them is L2's, so the chip must time the block again with the new
+value in them is L3's, so the chip must time the block again with the new
 views.
 
 Sign-off state
 --------------
 
-The views of release 1.2 are those of layout L2, which is not signed off
-(*Release 1.2*): its RTL lets a completion pass a held word's write response
-in a rare case, which the RTL now repairs in a layout not yet signed off
-(L3), and the ``core_clk`` insertion and ``net_clk`` port spread miss their
-targets. Do not integrate release 1.2's views for silicon. Release 1.0 (K6)
-is signed off, as *Release 1.0* records. Release 1.1 (E2) is not, since the
-sign-off command's ``equiv`` check left 274 CRC digest registers undecided
-(*Release 1.1*, *ECO 1*).
+The views of release 1.2 are those of layout L3, which is not signed off
+(*Release 1.2*): its sign-off run ended SIGNOFF OPEN, with every check
+passed but the size ceiling (170,958 cells against 150,000) and the die-area
+goal (69,131 um2 against 59,500), and the project's clock report finds the
+``core_clk`` insertion (up to 358.4 ps at SS against 350) and the
+``net_clk`` port spread (32.3 ps against 30) over their targets. Release
+1.0 (K6) is signed off, as *Release 1.0* records. Release 1.1 (E2) is not,
+since the sign-off command's ``equiv`` check left 274 CRC digest registers
+undecided (*Release 1.1*, *ECO 1*).

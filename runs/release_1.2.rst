@@ -3,8 +3,9 @@ Release 1.2
 
 Release 1.2 of ``asity_nto`` repairs six faults of release 1.1's RTL, folds
 ECO 1's saturating error counters into the RTL and the testbench, and lays
-the block out again from the RTL: layout L2. This record gives the repairs
-with their tests, the layouts L1 and L2, and the sign-off runs on L2.
+the block out again from the RTL: layout L3. This record gives the repairs
+with their tests, the layouts L1 to L3, the sign-off runs on L2 and L3, and
+a trial of the clock paths in SLVT (T1).
 
 Repairs and their tests
 -----------------------
@@ -181,7 +182,82 @@ below it (K6: 108.5 and 224.8) in a die a tenth wider and taller. The latest
 ``net_clk`` port register is the read clock of ``u_tx_fifo/g_bank[0]``. No
 change to the spine or the trees was tried in this release.
 
-Checks on L3
-------------
+The record run on L3
+--------------------
 
-L3 has not been through sign-off at this commit.
+``make signoff SIGNOFF_JOBS=8`` ran in the working copy at commit 28887ca
+(the RTL of 1b1fc51 and the testbench of 630bec5; 28887ca changes documents
+only), with every stage up to date, from 13:10 to 15:32. The command ended
+with::
+
+  SIGNOFF OPEN asity_nto (not signed off): 26 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two open items are the two rows of ``signoff/pending``: 170,958 cells
+in synthesis against the size ceiling of 150,000, and a die of 69,131 um2
+against the goal of 59,500. Every other check passed: bench 17 of 17,
+gatesim 24 of 24, power 4 of 4 (222.6 mW), ir 2 of 2 (1.88% drop), slack
+48 of 48, equiv 6 of 6, crossings 6 of 6, lvs, drc, routing, clocks, sdc,
+exceptions, constrained, coverage, mutants (survivors 10, 19 and 95, as on
+L2) and rtl. The run wrote its figures to ``runs/signoff.csv``; the lines
+of its log and the worst paths are in ``runs/signoff_l3.txt``.
+
+Timing at SS in ``func``: ``core_clk`` +16.8 ps, ``cfg_clk`` +183.2 ps,
+``net_clk`` +164.4 ps, the reset pins' 940 ps bound +13.5 ps (``net_rst_n``
+into its synchronizer); worst setup at TT +127.9 ps and at FF +192.6 ps.
+Hold at FF +8.5 ps in both modes (``core_clk``, from
+``u_tx_build/issue_vector_q[174]`` to ``[111]``), +16.9 ps at TT and +28.8
+ps at SS.
+
+Project reports on the run's parasitics: the hold report is met in every
+class (``runs/hold_summary.rpt``, run L3), with 8,278 hold buffers, 692.3
+um2 or 2.40% of the standard-cell area, and SLVT 0%; scan shift passed on 16
+chains; the four-state reset check, the latency check (11 to 12 core cycles
+from the FIFO read, 13 and 2 C2HData judged in ``workload`` and ``mss``) and
+the reset path check passed. The clock report misses two targets, so
+``make signoff`` exited non-zero:
+
+=========  ======  =====================  ======  =========  ======  ==========
+clock      corner  insertion (ps)         skew    port regs  spread  result
+=========  ======  =====================  ======  =========  ======  ==========
+core_clk   SS      335.3 to 358.4         23.1    1,905      13.5    over 350
+cfg_clk    SS      349.4 to 358.1         8.7     95         1.1     met
+net_clk    SS      239.6 to 277.0         37.4    1,236      32.3    over 30
+core_clk   TT      258.2 to 280.1         21.9    1,905      13.4    met
+net_clk    TT      180.1 to 211.1         31.0    1,236      27.2    met
+core_clk   FF      211.4 to 235.6         24.1    1,905      13.3    met
+net_clk    FF      146.0 to 173.7         27.6    1,236      24.2    met
+=========  ======  =====================  ======  =========  ======  ==========
+
+The latest ``core_clk`` sink is the read clock of
+``u_rx_fifo/g_bank[2]``, 114.2 ps from the pin to the first branch and 244.2
+ps below it; the latest ``net_clk`` port register is the read clock of
+``u_tx_fifo/g_bank[0]``, behind its own macro clock buffer.
+
+No ``--release`` run was made: the command's release bars allow nothing
+open, and the size ceiling and the die goal are open.
+
+Trial T1: the clock paths in SLVT
+---------------------------------
+
+T1 laid out the same RTL with one change to the flow: the POST_CTS hook
+moves every buffer, inverter and clock mux on a clock path (2,491 cells,
+from the clock pins and the divider's output to the sinks) to its SLVT
+twin, SLVT is read by the flow but barred from every other use, and
+synthesis keeps LVT and RVT. It ran from the floorplan on, with four
+threads. The flow's ECO stage ended at -0.5 ps of setup (TNS -0.5 ps) and
++7.8 ps of hold, against +13.9 and +8.4 ps for L3, and global routing at 97
+overflows against 42.
+
+The project's clock report on T1's own extraction (not sign-off's
+parasitics) read ``core_clk`` at 299.8 to 322.1 ps at SS (the pin to the
+first branch 113.4 ps, below it 208.7 ps), ``cfg_clk`` at 336.7 to 340.8 ps
+and the ``net_clk`` port registers within 28.8 ps, so every clock target
+met on that extraction. The sign-off command's ``parasitics``, ``slack``,
+``electrical`` and ``corners`` checks passed on T1 (``--only``, a run of its
+own): ``core_clk`` setup at SS +2.5 ps, the reset pins' bound +49.4 ps, hold
+at FF +7.9 ps. Its ``clocks`` check was stopped unfinished to free the
+machine, and no other check ran on T1, so T1's insertion on sign-off's
+parasitics is not known. A full sign-off run takes about two and a half
+hours on this machine, and T1 was not taken into release 1.2: its flow
+change is not on the main line. It is the first step for the clock
+targets in the next layout.
