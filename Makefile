@@ -10,7 +10,10 @@ THREADS := 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128
-VTS := $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)
+# Threshold flavours: every one that the layout reads, and those that synthesis maps to (SLVT is kept
+# for the clock paths, which take it after the tree is built)
+CELL_VTS := $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)
+VTS := $(filter-out SLVT,$(CELL_VTS))
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
@@ -37,7 +40,12 @@ SYNTH_LIBS := $(foreach vt,$(VTS),$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/a
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-SYNTH_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+SYNTH_DONT_USE := $(filter-out %_SL,$(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk))
+CELL_LIBS := $(foreach vt,$(CELL_VTS),$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SYNTH_PARAMS ?=
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
             SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -171,7 +179,7 @@ HANDOFF ?= build/handoff
 # Logs of the sessions, and each SDC until its check has passed
 HANDOFF_LOGS ?= $(FLOW_BUILD)/logs/asap7/$(TOP)/base
 CORNER_NAMES := slow typical fast
-HANDOFF_SDC_ENV = HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_LEFS="$(SYNTH_LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+HANDOFF_SDC_ENV = HANDOFF_LIBS="$(CELL_LIBS)" HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
                   PLATFORM_DIR=$(PLATFORM_DIR)
 
 handoff: handoff-views
@@ -233,7 +241,7 @@ picture: $(PICTURE)
 $(PICTURE): $(RESULTS)/6_final.def scripts/picture.py
 	mkdir -p $(@D)
 	python3 scripts/picture.py $(RESULTS)/6_final.def $@ \
-	  --lef $(filter-out %asap7_tech_1x_201209.lef,$(SYNTH_LEFS)) > $(basename $@).log 2>&1
+	  --lef $(filter-out %asap7_tech_1x_201209.lef,$(CELL_LEFS)) > $(basename $@).log 2>&1
 
 # The CI stage: placement checks in both modes, the floorplan and scan targets, and a case that the
 # floorplan check must refuse

@@ -616,8 +616,10 @@ single wire on M6 and M7, 0.16 um wide with 0.08 um spacing, and the scan
 clock mux, the divider and the ``cfg_clk`` mux sit at its far end. Over 250 um
 that wire costs about 35 ps at SS, while a repeater costs about 30 ps of its
 own, so the trunk has no repeater. The tree builder starts at the centre and
-balances everything below the trunk. Clock buffers are LVT,
-since RVT buffers miss the cap by about 30 ps over this outline, and the
+balances everything below the trunk. The tree is built in LVT, since RVT
+buffers miss the cap by about 30 ps over this outline, and every cell on a
+clock path then takes its SLVT twin, which keeps the larger outline of the
+store of held words within the cap; the
 clock wires are estimated with the RC of M5 and M6, which the platform
 otherwise overestimates. The macros' clock pins are taken off before the tree
 is built and hung on the register tree afterwards, so that they are clocked
@@ -718,10 +720,13 @@ The hold summary splits paths into within-domain, core-to-cfg, SRAM-pin and
 shift classes, per corner and mode, with worst slack and buffer area for
 each.
 
-Logic is mapped in RVT and LVT, and SLVT cells come in only where timing
-repair needs them, within the specification's 35% of cells. With the digest
-loop at 557 of 888 ps in RVT, no planned path needs SLVT, and we expect a
-share under 10%.
+Logic is mapped in RVT and LVT, and SLVT is kept for the clock paths:
+once the trees are built, every buffer, inverter and clock mux from the
+clock pins and the divider to the sinks takes its SLVT twin, which
+shortens the ``core_clk`` insertion at SS, and timing repair may not use
+SLVT. With the digest loop at 557 of 888 ps in RVT, no planned data path
+needs SLVT. The clock-path cells are under 2% of cells, within the
+specification's 35%.
 
 Modes, corners and budgets
 --------------------------

@@ -6,8 +6,9 @@ export PLATFORM = asap7
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Libraries
-# LVT first: it gives the flops, the tree's buffers and the taps.
-export ASAP7_USE_VT = LVT RVT
+# LVT first: it gives the flops, the tree's buffers and the taps. Synthesis maps to LVT and RVT; SLVT
+# is read for the clock paths alone, which take it after the tree is built, and is barred elsewhere.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -17,7 +18,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets this list after us. DFFHQx4 has no scan twin, and the scan flops carry no
 # asynchronous reset.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis, done before the flow starts

@@ -102,6 +102,53 @@ foreach iterm $::divider_clock_pins {
 global_connect
 clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) -clk_nets [list [$cfg_root getName]]
 
+# Clock paths in SLVT
+# Every buffer, inverter and clock mux from the clock pins and the divider's output to the sinks takes
+# its SLVT twin, which shortens the insertion delay at SS. SLVT is barred from every other use, so the
+# repairs that follow never pick it. Cells under dont-touch (the spine's buffer) are freed for the swap
+# and bound again.
+set frontier {}
+foreach port {core_clk net_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend frontier [$bterm getNet] }
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_clocks/cfg_div_q*} [string map {\\ {}} [$inst getName]]]} {
+    lappend frontier [[$inst findITerm QN] getNet]
+  }
+}
+if {[llength $frontier] != 4} {
+  error "Clock paths: [llength $frontier] start nets, expected the three clock pins and the divider"
+}
+set seen {}
+set swapped 0
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|AO22x2)\S*_ASAP7_75t_[LR]$} $master]} continue
+      # a clock mux passes the clock on its A1 and B1 inputs only
+      if {[string match AO22* $master] && [[$iterm getMTerm] getName] ni {A1 B1}} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set twin [$db findMaster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]]
+      if {$twin eq "NULL"} { error "Clock paths: $master has no SLVT twin" }
+      set bound [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      if {![$inst swapMaster $twin]} { error "Clock paths: [$inst getName] did not take [$twin getName]" }
+      $inst setDoNotTouch $bound
+      incr swapped
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
+    }
+  }
+  set frontier $next
+}
+puts "Clock paths: $swapped cells in SLVT"
+
 # Trunk rule
 # Every tree net that drives only tree cells gets double width and spacing; the leaf nets keep the
 # default rule.
