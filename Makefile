@@ -102,7 +102,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.sha
 	STAGE_ODB=$@ STAGE_DEF=$(RESULTS)/3_place.def $(PNR_RUN) flow/write_def.tcl
 
 $(FLOW_BUILD)/checks.sha: FORCE
-	$(call content_stamp,$(CHECK_SCRIPTS) flow/config.mk tests/cases/misplaced.tcl,$(SYNTH_LIBS))
+	$(call content_stamp,$(CHECK_SCRIPTS) flow/config.mk tests/cases/misplaced.tcl,$(CELL_LIBS))
 
 $(FLOW_BUILD)/place_checks.ok: $(RESULTS)/3_place.odb $(FLOW_BUILD)/checks.sha
 	rm -f $@
@@ -246,7 +246,7 @@ $(PICTURE): $(RESULTS)/6_final.def scripts/picture.py
 # The CI stage: placement checks in both modes, the floorplan and scan targets, and a case that the
 # floorplan check must refuse
 
-CHECK_ENV = CHECK_ODB=$(RESULTS)/3_place.odb CHECK_LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_ENV = CHECK_ODB=$(RESULTS)/3_place.odb CHECK_LIBS="$(CELL_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 ci-place:
 	for mode in func shift; do \

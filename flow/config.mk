@@ -6,8 +6,9 @@ export PLATFORM = asap7
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Libraries
-# LVT first: it gives the flops, the tree's buffers and the taps. Synthesis maps to LVT and RVT; SLVT
-# is read for the clock paths alone, which take it after the tree is built, and is barred elsewhere.
+# LVT first: it gives the flops, the tree's buffers and the taps. Synthesis maps to LVT and RVT. SLVT
+# is read for the clock paths, which take it after the tree is built; the floorplan stage's repair,
+# which runs before the list below is applied, swaps data-path cells to it as well.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128

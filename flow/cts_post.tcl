@@ -104,9 +104,8 @@ clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) -clk_nets [list [$cfg_root getName
 
 # Clock paths in SLVT
 # Every buffer, inverter and clock mux from the clock pins and the divider's output to the sinks takes
-# its SLVT twin, which shortens the insertion delay at SS. SLVT is barred from every other use, so the
-# repairs that follow never pick it. Cells under dont-touch (the spine's buffer) are freed for the swap
-# and bound again.
+# its SLVT twin, which shortens the insertion delay at SS. Cells under dont-touch (the spine's buffer)
+# are freed for the swap and bound again.
 set frontier {}
 foreach port {core_clk net_clk scan_clk} {
   set bterm [$block findBTerm $port]
