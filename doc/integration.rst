@@ -2,7 +2,7 @@ Asity-NTO integration notes
 ===========================
 
 Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.2
-delivers it as layout L3. The DPU places two instances, one for each 200GbE
+delivers it as layout L4. The DPU places two instances, one for each 200GbE
 port, each with its port's TCP engine against its west edge and the host
 fabric on its east side. The block's behaviour at its ports is specified in
 the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
@@ -10,20 +10,20 @@ the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
 instance. Both instances use the same views, and each has its own clock,
 reset, scan and supply pins.
 
-Figures that come from a layout name the run, and the records of L2 and L3
-are in *Release 1.2*. L3 differs from L2 only by one line of placement's
-RTL and was laid out by the same flow and floorplan; where a figure below
-names L2, it was not taken again on L3, and L3's views carry L3's own
-values. Run K6, the layout of release 1.0 (*Release 1.0*), and E2, K6 with
-ECO 1 and the layout of release 1.1 (*Release 1.1*, *ECO 1*), are named only
-where a figure is theirs.
+Figures that come from a layout name the run, and the records of L2 to L4
+are in *Release 1.2*. L4 is L3's RTL and floorplan with every cell on a
+clock path in SLVT; every figure below is L4's, from its sign-off run and
+the project's reports on that run's parasitics. Run K6, the layout of
+release 1.0 (*Release 1.0*), and E2, K6 with ECO 1 and the layout of
+release 1.1 (*Release 1.1*, *ECO 1*), are named only where a figure is
+theirs.
 
 Pins and outline
 ----------------
 
-The die is 330.804 x 208.980 um with a core of 326.484 x 204.660 um (L3;
-L2's was 0.108 um wider), and the exact pin positions are in the LEF. Pins are at least two routing
-tracks (96 nm) apart. L2's LEF places them as follows:
+The die is 330.804 x 208.980 um with a core of 326.484 x 204.660 um (L4,
+as L3), and the exact pin positions are in the LEF. Pins are at least two
+routing tracks (96 nm) apart. L4's LEF places them as follows:
 
 =========  =====  =====  ===============================================  ==================
 edge       layer  pins   content                                          neighbour
@@ -68,27 +68,27 @@ taken to arrive at its own port registers at that same time. The chip's tree
 must therefore clock the host fabric's port registers at the mean arrival of
 ``core_clk`` inside the block, and the TCP engine's port registers at the
 mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
-from the pin to the registers (run L2, project clock report on sign-off's
+from the pin to the registers (run L4, project clock report on sign-off's
 parasitics, without derates):
 
 =============  ============  ============  ============  =====================
 clock          SS (ps)       TT (ps)       FF (ps)       every sink at SS (ps)
 =============  ============  ============  ============  =====================
-``core_clk``   365.9         287.3         242.6         356.0 to 385.6
-``cfg_clk``    406.5         311.8         257.1         398.8 to 406.9
-``net_clk``    250.5         189.3         154.8         244.9 to 294.6
+``core_clk``   311.4         251.9         220.5         299.8 to 322.1
+``cfg_clk``    340.1         267.9         229.2         336.7 to 340.8
+``net_clk``    210.9         164.0         138.6         205.7 to 239.7
 =============  ============  ============  ============  =====================
 
 For example, if the spine's edge reaches the ``core_clk`` pin at time t at
-SS, the host fabric's port registers should see it at t + 366 ps. The
-``core_clk`` port registers lie within 19.7 ps of their mean at SS (14.8 ps
-at TT, 12.6 ps at FF), and the ``cfg_clk`` ones within 0.4 ps. The
-``net_clk`` port registers lie within 44.1 ps at SS (36.7 ps at TT,
-32.5 ps at FF), more than the 30 ps that the *Asity-NTO plan* allows, and
-the farthest is the read clock of a transmit FIFO macro
+SS, the host fabric's port registers should see it at t + 311 ps. The
+``core_clk`` port registers lie within 9.8 ps of their mean at SS (10.6 ps
+at TT, 11.0 ps at FF), and the ``cfg_clk`` ones within 1.0 ps. The
+``net_clk`` port registers lie within 28.8 ps at SS (25.5 ps at TT,
+23.8 ps at FF), inside the 30 ps that the *Asity-NTO plan* allows; the
+farthest is the read clock of a transmit FIFO macro
 (``u_tx_fifo/g_bank[0]``), which is late. The block's own timing includes
-that spread. Under the ``func`` constraints, port budgets included, L2's
-worst slack at SS is +8.9 ps for setup and +30.5 ps for hold (the header of
+that spread. Under the ``func`` constraints, port budgets included, L4's
+worst slack at SS is +2.5 ps for setup and +27.3 ps for hold (the header of
 the hand-off SDC).
 The Liberty views carry the insertion delay in their arcs, so
 chip-level timing with them shows how far the chip's trees are from this
@@ -114,7 +114,7 @@ change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
 The hand-off SDCs give these budgets as plain numbers against the clock edge
-at the pin. The clock arrival of L2 at SS, at the register nearest each
+at the pin. The clock arrival of L4 at SS, at the register nearest each
 clock's mean, is added to each input delay and taken off each output delay.
 The ``cfg_clk`` delays count from that clock's own insertion at its divider
 mux, as STA counts a generated clock's delays. The first lines of each SDC
@@ -197,14 +197,14 @@ The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
 tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
 ``shift`` both are high, every scan register runs on ``scan_clk``, and
 ``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
-chains are 2,226 registers each (L2, scan shift simulation). Every chain
+chains are 2,226 registers each (L4, scan shift simulation). Every chain
 inverts its data an even number of times, so a pattern shifted in comes out
 unchanged after as many ``scan_clk`` cycles as the chain length.
 
 The ``cfg_clk`` divider register sits on ``core_clk`` ahead of the clock
 muxes, so in shift the tester must drive ``core_clk`` with the scan clock or
 hold it still. Shift timing assumes the same clock on both pins. Only shift
-is timed, and the block has no timed capture mode. In L2, 85 registers are
+is timed, and the block has no timed capture mode. In L4, 85 registers are
 not in any chain (the synchronizers, the divider and six sideband registers
 of the transmit FIFO), and the shift test lists them.
 
@@ -212,24 +212,23 @@ Power
 -----
 
 The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 30 of each
-in L2, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
+in L4, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
 south over the whole core. The chip's grid must join every strap along its length.
 
-At the workload of the testbench, the block draws 207.8 mW at TT (run K6,
-sign-off's power, with the macros at their stated power), about 297 mA at
-0.7 V, and each instance draws its own. With ideal supplies at its M9 pins,
-its own static drop is 1.53% on VDD and 1.50% on VSS (10.7 and 10.5 mV,
-run K6), against the 2% that the *Asity-NTO plan* allows it. The drop of the
-chip's grid up to those pins adds to the block's, so the chip's share of the
-chip-level limit must leave room for the block's 2%. L2 has about a fifth
-more registers than K6 (35,701 against 29,299 in synthesis), and its own
-power and drop are not yet measured.
+At the workload of the testbench, the block draws 224.0 mW at TT (run L4,
+sign-off's power, with the macros at their stated power, 129.6 mW of it),
+about 320 mA at 0.7 V, and each instance draws its own. With ideal
+supplies at its M9 pins, its own static drop is 1.51% on VDD and 1.52% on
+VSS (10.6 and 10.7 mV, run L4), against the 2% that the *Asity-NTO plan*
+allows it. The drop of the chip's grid up to those pins adds to the
+block's, so the chip's share of the chip-level limit must leave room for
+the block's 2%.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed database of release 1.2,
-layout L2, into ``build/handoff``. Each timing view is written in a session
+layout L4, into ``build/handoff``. Each timing view is written in a session
 of its own corner, on sign-off's parasitics of the same layout. The views of
 K6 and E2 are built at tags ``v1.0`` and ``v1.1``.
 
@@ -259,7 +258,7 @@ The views leave out:
 - OCV on the outputs and uncertainty on the inputs. The models' setup and
   hold arcs carry the block's OCV derates but no clock uncertainty, and the
   clock-to-output arcs carry no derates (README, Liberty against the block,
-  run L2). The chip must not derate the block's checks again, must cover
+  run L4). The chip must not derate the block's checks again, must cover
   the clock-to-output arcs with its own cell derates, and must apply clock
   uncertainty at the block's pins of at least the block's own (28.24 ps
   setup on ``core_clk``, 56.47 ps on ``cfg_clk``, 38.4 ps on ``net_clk``,
@@ -278,19 +277,21 @@ The views leave out:
 Release 1.2
 -----------
 
-Release 1.2 is layout L3, laid out afresh from repaired RTL that includes
+Release 1.2 is layout L4, laid out afresh from repaired RTL that includes
 ECO 1's saturating counters. The chip sees these changes against release
 1.1:
 
 - The die grows from 306.2 x 193.3 um to 330.804 x 208.980 um. Every pin
   keeps its edge, layer and direction, and the clock pins and ``core_rst_n``
   stay where the table above gives them, but the pin placer has placed the
-  others again along the longer edges. L3's LEF replaces K6's and E2's
+  others again along the longer edges. L4's LEF replaces K6's and E2's
   pin for pin, and the M9 supply straps are now 30 of each net.
-- The clock trees are new. On L2, at SS the mean ``core_clk`` arrival was 43.0 ps
-  later than K6's and E2's (38.9 ps at TT, 36.2 ps at FF), ``cfg_clk``'s
-  13.5 ps later and ``net_clk``'s 3.6 ps earlier, so the chip must clock the
-  host fabric's port registers later than for release 1.1 (see `Clocks`_).
+- The clock trees are new, and every cell on a clock path is SLVT. In L4
+  the mean ``core_clk`` arrival is 11.5 ps earlier than K6's and E2's at SS
+  but 3.5 ps later at TT and 14.1 ps later at FF, ``cfg_clk``'s is 52.9,
+  24.5 and 6.7 ps earlier, and ``net_clk``'s 43.2, 28.0 and 18.4 ps
+  earlier, so the chip must clock the neighbours' port registers to the new
+  arrivals (see `Clocks`_).
 - ``host_awvalid``, ``host_wvalid``, ``host_bready``, ``host_cpl_valid`` and
   ``host_r2t_valid`` are ANDed with the port reset, so they fall as soon as
   ``core_rst_n`` is asserted.
@@ -312,18 +313,17 @@ ECO 1's saturating counters. The chip sees these changes against release
   least this many" and clear the counter to restart it.
 
 The Liberty models have the same 1,880 ports as release 1.1's, and every
-value in them is L3's, so the chip must time the block again with the new
+value in them is L4's, so the chip must time the block again with the new
 views.
 
 Sign-off state
 --------------
 
-The views of release 1.2 are those of layout L3, which is not signed off
+The views of release 1.2 are those of layout L4, which is not signed off
 (*Release 1.2*): its sign-off run ended SIGNOFF OPEN, with every check
-passed but the size ceiling (170,958 cells against 150,000) and the die-area
-goal (69,131 um2 against 59,500), and the project's clock report finds the
-``core_clk`` insertion (up to 358.4 ps at SS against 350) and the
-``net_clk`` port spread (32.3 ps against 30) over their targets. Release
-1.0 (K6) is signed off, as *Release 1.0* records. Release 1.1 (E2) is not,
-since the sign-off command's ``equiv`` check left 274 CRC digest registers
-undecided (*Release 1.1*, *ECO 1*).
+passed but the size ceiling (169,784 cells against 150,000) and the
+die-area goal (69,131 um2 against 59,500), and the project's reports,
+the clock report included, all pass on it. Release 1.0 (K6) is signed
+off, as *Release 1.0* records. Release 1.1 (E2) is not, since the sign-off
+command's ``equiv`` check left 274 CRC digest registers undecided
+(*Release 1.1*, *ECO 1*).

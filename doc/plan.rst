@@ -720,13 +720,15 @@ The hold summary splits paths into within-domain, core-to-cfg, SRAM-pin and
 shift classes, per corner and mode, with worst slack and buffer area for
 each.
 
-Logic is mapped in RVT and LVT, and SLVT is kept for the clock paths:
+Synthesis maps logic in RVT and LVT. SLVT is there for the clock paths:
 once the trees are built, every buffer, inverter and clock mux from the
 clock pins and the divider to the sinks takes its SLVT twin, which
-shortens the ``core_clk`` insertion at SS, and timing repair may not use
-SLVT. With the digest loop at 557 of 888 ps in RVT, no planned data path
-needs SLVT. The clock-path cells are under 2% of cells, within the
-specification's 35%.
+shortens the ``core_clk`` insertion at SS. The timing repair of the
+floorplan stage swaps thresholds with every library loaded, and it and the
+later repairs also take SLVT for data-path cells where that gains slack.
+With the digest loop at 557 of 888 ps in RVT, no planned data path needs
+SLVT, and the clock-path cells are under 2% of cells; the share of SLVT
+stays well within the specification's 35%.
 
 Modes, corners and budgets
 --------------------------

@@ -3,9 +3,10 @@ Release 1.2
 
 Release 1.2 of ``asity_nto`` repairs six faults of release 1.1's RTL, folds
 ECO 1's saturating error counters into the RTL and the testbench, and lays
-the block out again from the RTL: layout L3. This record gives the repairs
-with their tests, the layouts L1 to L3, the sign-off runs on L2 and L3, and
-a trial of the clock paths in SLVT (T1).
+the block out again from the RTL: layout L4. This record gives the repairs
+with their tests, the layouts L1 to L4, the sign-off runs on L2, L3 and L4,
+a trial of the clock paths in SLVT (T1), which L4 takes onto the main line,
+and a trial of clock gates (T2).
 
 Repairs and their tests
 -----------------------
@@ -104,13 +105,17 @@ run    RTL       flow's setup WNS    hold WNS   overflow   DRC       die
 L1     53df94c   +5.6 ps             +0.4 ps    52         0         306.5 x 193.3 um
 L2     80d8e06   +14.0 ps            +7.6 ps    172        0         330.9 x 209.0 um
 L3     1b1fc51   +13.9 ps            +8.4 ps    42         0         330.8 x 209.0 um
+L4     1b1fc51   -0.5 ps             +7.8 ps    97         0         330.8 x 209.0 um
 =====  ========  ==================  =========  =========  ========  ===================
 
 L1 is the repaired RTL without the store of held words, laid out while the
 store was being retimed; it kept release 1.0's outline. L2 is the layout of
 the record run below. L3 is the RTL with the completion-mark repair that
-the record run's activity check led to (below). Each ran ``make gds`` from
-synthesis with release 1.0's flow unchanged (four threads). The slack is the
+the record run's activity check led to (below). L1 to L3 each ran ``make
+gds`` from synthesis with release 1.0's flow unchanged (four threads). L4
+is L3's RTL with the flow of dcf19d2, which moves every clock-path cell to
+SLVT (as trial T1, below); it ran from the floorplan on, with four threads,
+and repeats T1's figures. The slack is the
 flow's own figure after its ECO stage; overflow is the global router's count
 at its end.
 
@@ -193,7 +198,8 @@ with::
   SIGNOFF OPEN asity_nto (not signed off): 26 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The two open items are the two rows of ``signoff/pending``: 170,958 cells
-in synthesis against the size ceiling of 150,000, and a die of 69,131 um2
+in synthesis (169,784 with buffers and ties aside, the size check's count)
+against the size ceiling of 150,000, and a die of 69,131 um2
 against the goal of 59,500. Every other check passed: bench 17 of 17,
 gatesim 24 of 24, power 4 of 4 (222.6 mW), ir 2 of 2 (1.88% drop), slack
 48 of 48, equiv 6 of 6, crossings 6 of 6, lvs, drc, routing, clocks, sdc,
@@ -258,6 +264,121 @@ own): ``core_clk`` setup at SS +2.5 ps, the reset pins' bound +49.4 ps, hold
 at FF +7.9 ps. Its ``clocks`` check was stopped unfinished to free the
 machine, and no other check ran on T1, so T1's insertion on sign-off's
 parasitics is not known. A full sign-off run takes about two and a half
-hours on this machine, and T1 was not taken into release 1.2: its flow
-change is not on the main line. It is the first step for the clock
-targets in the next layout.
+hours on this machine. Its flow change is on the main line since commit
+dcf19d2, and layout L4 is built with it (below).
+
+The record run on L4
+--------------------
+
+L4 is the layout of release 1.2. ``make signoff SIGNOFF_JOBS=8`` ran in the
+working copy at commit dcf19d2 (the RTL of 1b1fc51, the testbench of
+630bec5, the flow with the clock paths in SLVT), with every stage up to
+date, from 17:35 to 19:58. The command ended with::
+
+  SIGNOFF OPEN asity_nto (not signed off): 26 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two open items are the rows of ``signoff/pending``, as on L3: 169,784
+cells with buffers and ties aside (170,958 in all) against the size ceiling
+of 150,000, and a die of 69,131 um2 against the goal of 59,500. Every other
+check passed: bench 17 of 17, gatesim 24 of 24, power 4 of 4 (224.0 mW at
+TT, of which 129.6 mW in the macros and 1.8 mW leakage), ir 2 of 2 (1.52%
+on VSS, 1.51% on VDD), slack 48 of 48, equiv 6 of 6, crossings 6 of 6, lvs,
+drc, routing, clocks, sdc, exceptions, constrained, coverage, mutants (28
+of 30 and 19 of 20 caught; survivors 10, 19 and 95, as on L3) and rtl. The
+run wrote its figures to ``runs/signoff.csv`` (commit f95e3a7); the lines
+of its log, the worst paths and the project's summary lines are in
+``runs/signoff_l4.txt``.
+
+Timing at SS in ``func``: ``core_clk`` +2.5 ps (from ``host_awready`` to
+``u_place/u_axi/awvalid_q``), ``cfg_clk`` +211.7 ps, ``net_clk`` +151.7 ps,
+the reset pins' 940 ps bound +49.4 ps; worst setup at TT +128.9 ps and at
+FF +194.8 ps. Hold at FF +7.9 ps in both modes (``core_clk``, from
+``u_delineate/r3_parse_q[38]`` to ``r3_parse_copy_q[43]``), +16.0 ps at TT
+and +27.3 ps at SS. The ``core_clk`` setup slack is 14.3 ps below L3's;
+its worst path starts at an input port, whose delay the constraints count
+from the mean clock arrival at the registers.
+
+Project reports on the run's parasitics: the hold report is met in every
+class (``runs/hold_summary.rpt``, run L4), with 7,199 hold buffers, 588.6
+um2 or 2.05% of the standard-cell area, SLVT 3.31% of cells (6,498, of
+which the clock-path swap made 2,491) and 55.4% utilization; scan shift
+passed on 16 chains of 2,226; the four-state reset check, the latency check
+(11 to 12 core cycles from the FIFO read, 13 and 2 C2HData judged in
+``workload`` and ``mss``) and the reset path check passed. The clock report
+meets every target, and ``make signoff`` exited 0:
+
+=========  ======  =====================  ======  =========  ======  ==========
+clock      corner  insertion (ps)         skew    port regs  spread  result
+=========  ======  =====================  ======  =========  ======  ==========
+core_clk   SS      299.8 to 322.1         22.3    1,905      9.8     met
+cfg_clk    SS      336.7 to 340.8         4.1     95         0.7     met
+net_clk    SS      205.7 to 239.7         34.0    1,236      28.8    met
+core_clk   TT      241.5 to 263.4         21.8    1,905      10.6    met
+net_clk    TT      159.4 to 189.4         30.0    1,236      25.5    met
+core_clk   FF      210.1 to 232.5         22.3    1,905      11.0    met
+net_clk    FF      134.3 to 162.4         28.0    1,236      23.8    met
+=========  ======  =====================  ======  =========  ======  ==========
+
+``core_clk`` runs 113.4 ps from the pin to the first branch and 208.7 ps
+below it at SS (L3: 114.2 and 244.2). The latest ``net_clk`` port register
+is still the read clock of ``u_tx_fifo/g_bank[0]``, behind its own macro
+clock buffer, 1.2 ps inside the spread target. The figures equal T1's on
+its own extraction.
+
+The 6,498 SLVT cells are more than the clock paths: the floorplan stage's
+repair (the stock flow's, with threshold swaps) sizes and swaps cells
+before the flow's list of barred cells is applied, and with the SLVT
+library loaded it swapped data-path cells to SLVT too (3,909 SLVT cells in
+the floorplan's DEF). That stage also brings in cells of the ``xp`` sizes,
+which the list bars as well. The comments of the flow that said SLVT was
+barred from repair were wrong and are corrected. After that correction the
+layout was built again from the floorplan (``make gds``, four threads): its
+final DEF equals the signed-off one byte for byte, and its GDS differs only
+in the time stamps of its structures (2,466 bytes, all inside BGNLIB and
+BGNSTR records). The placement check read SLVT cells without their
+library, so it failed on the placed L4 with 1,789 unconstrained endpoints;
+it now reads every library that the layout uses, and passes (``func``
+worst slack +28.8 ps, TNS 0).
+
+No ``--release`` run was made: the command's release bars allow nothing
+open, and the size ceiling and the die goal are open.
+
+Trial T2: clock gates from synthesis
+------------------------------------
+
+T2 asks whether the size ceiling can be met without taking anything out of
+the RTL. The synthesized netlist of 1b1fc51 has 35,701 registers, and about
+16,000 of them take their data through an AO32 cell that holds the old
+value when the register's enable is low; 23,000 of their outputs drive an
+inverter, since the kit's scan flops have only an inverted output. T2
+synthesized the same RTL with the same script, except that the ICGx1 clock
+gate was freed and synthesis was told to turn enables into clock gates
+(``set_clock_gating -cells ICGx1_ASAP7_75t_R``), and ran the netlist through
+the flow of dcf19d2 up to the clock tree stage, in a build folder of its own.
+A second synthesis with ``-goal area`` and no gates was made beside it.
+
+=====================  ========  ==========  ==========  ======================
+netlist                cells     registers   area um2    synthesis's worst slack
+=====================  ========  ==========  ==========  ======================
+L3 and L4 (no gates)   170,971   35,701      32,667.6    -299.4 ps
+``-goal area``         172,128   35,701      32,634.8    -334.0 ps
+clock gates (T2)       140,979   35,701      30,285.2    -723.1 ps
+=====================  ========  ==========  ==========  ======================
+
+Cell counts here are synthesis's own; sign-off's size check read 170,958
+for the netlist of the first row. With gates, synthesis put in 3,463
+ICGx1 cells for 20,542 register bits, which takes the count below the
+ceiling of 150,000. The clock tree stage then showed what the gates cost the
+layout as it stands: the flow builds trees only on the nets that it lists,
+so the gated clocks got none: the ``core_clk`` tree's sinks ranged over
+297.4 to 365.2 ps by the tree builder's estimate, with a clock slew of
+524.5 ps at a register (L4's run: 237.3 to 247.3 ps and 38.4 ps), its timer
+put the ``core_clk`` registers 385.6 ps apart (L4's run: 264.1 ps), and the
+repair after the tree inserted 17,469 hold buffers (L4's run: 6,138). The
+flow's own slack after that repair, +3.2 ps setup and +2.9 ps hold, times
+the gated registers behind clock nets without a tree, so it says little. The gates' scan enables were left tied low
+(the scan stitching does not join them yet), and the SLVT swap stops at a
+gate. T2 was stopped after the clock tree stage. Gates need a flow that
+gives each gated clock its own tree balanced against the free ones, joins
+every gate's scan enable to ``scan_en``, and times shift through the gates;
+none of that is in the flow, and T2 is not on the main line.
