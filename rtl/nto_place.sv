@@ -5,18 +5,17 @@
 // addresses, and S2 writes contexts back, rotates the beat onto host byte lanes, merges payload into
 // 32-byte host words, closes bursts and queues completions and R2Ts. A run of
 // payload of one connection keeps its context in a one-entry cache, so only a header or a return to
-// a connection after other connections reads a bank. A run that stops mid-PDU keeps its partial
-// last word in a small store until the connection's payload returns, so that each host word is
-// written once. Bursts are numbered as they close, and each completion waits for the B responses
-// of the bursts closed before it and of every held word, which it evicts.
+// a connection after other connections reads a bank. A run that stops mid-PDU writes its partial
+// last word, and the connection's next run writes the rest of that word, so a run of n beats of
+// unaligned payload takes n + 1 W beats. Bursts are numbered as they close, and each completion
+// waits for the B responses of the bursts closed before it.
 module nto_place #(
   parameter int INPUT_DEPTH = 8,
   parameter int INPUT_SKID  = 7,
   parameter int WORD_DEPTH  = 8,
   parameter int BURST_DEPTH = 4,
   parameter int CPL_DEPTH   = 4,
-  parameter int R2T_DEPTH   = 2,
-  parameter int HOLD_DEPTH  = 16
+  parameter int R2T_DEPTH   = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -659,65 +658,6 @@ module nto_place #(
   logic                next_cont;
   logic [1:0]          end_run;
 
-  // Held words. A run that stops mid-PDU at a change of connection keeps its partial last word
-  // here, and the connection's next run merges into it, so that the host word is written once.
-  // Host lane 31 is never held, because a word that reaches it is full and goes out.
-  logic [HOLD_DEPTH-1:0]          hold_valid_q;
-  logic [HOLD_DEPTH-1:0]          hold_merge_q;
-  logic [HOLD_DEPTH-1:0]          hold_wait_q;
-  logic [HOLD_DEPTH-1:0][7:0]     hold_conn_q;
-  logic [HOLD_DEPTH-1:0][8:0]     hold_cccid_q;
-  logic [HOLD_DEPTH-1:0][58:0]    hold_addr_q;
-  logic [HOLD_DEPTH-1:0][247:0]   hold_data_q;
-  logic [HOLD_DEPTH-1:0][30:0]    hold_strobe_q;
-  logic [HOLD_DEPTH-1:0][30:0]    hold_strobe;
-  logic [HOLD_DEPTH-1:0]          s1_hold_conn;
-  logic [HOLD_DEPTH-1:0]          s1_hold_hit;
-  logic [HOLD_DEPTH-1:0]          s2_hold_hit_q;
-  logic [HOLD_DEPTH-1:0]          s2_hold_hit_next;
-  logic                           s2_hold_any_q;
-  logic                           hold_use;
-  logic [HOLD_DEPTH-1:0]          hold_free;
-  logic                           hold_room;
-  logic [HOLD_DEPTH-1:0]          hold_alloc_pick;
-  logic [247:0]                   hold_merge_data;
-  logic [30:0]                    hold_merge_strobe;
-  logic [1:0]                     hold_take;
-  logic                           hold_lane1;
-  logic                           s2_any_cpl;
-  logic [HOLD_DEPTH-1:0]          hold_consumed;
-  logic [HOLD_DEPTH-1:0]          hold_evicted;
-  logic [HOLD_DEPTH-1:0]          hold_added;
-  logic [HOLD_DEPTH-1:0]          hold_left;
-  logic [6:0]                     hold_count;
-  logic [6:0]                     hold_owed;
-
-  // eviction register and its next load
-  logic                           evict_valid_q;
-  logic [HOLD_DEPTH-1:0]          evict_pick_q;
-  logic [58:0]                    evict_addr_q;
-  logic [247:0]                   evict_data_q;
-  logic [30:0]                    evict_strobe_q;
-  logic [8:0]                     evict_cccid_q;
-  logic [30:0]                    evict_strobe;
-  logic                           evict_done;
-  logic                           evict_load;
-  logic                           evict_valid_next;
-  logic [HOLD_DEPTH-1:0]          evict_staged;
-  logic [HOLD_DEPTH-1:0]          evict_wait_rest;
-  logic [HOLD_DEPTH-1:0]          evict_valid_rest;
-  logic [HOLD_DEPTH-1:0]          evict_next_pick;
-  logic                           cpl_step;
-  logic                           place_idle;
-
-  // words of the last step and the word held in it, which mask older held bytes they overwrite
-  logic [1:0]                     wrote_valid_q;
-  logic [1:0][58:0]               wrote_addr_q;
-  logic [1:0][30:0]               wrote_strobe_q;
-  logic [HOLD_DEPTH-1:0]          hold_new_q;
-  logic [58:0]                    hold_new_addr_q;
-  logic [30:0]                    hold_new_strobe_q;
-
   // write-backs: lane 0 first when both need one bank
   always_comb begin
     wb_issue[0] = s2_valid_q && s2_wb_pending_q[0];
@@ -798,9 +738,6 @@ module nto_place #(
   logic [1:0][255:0]   lane_asm_out_data;
   logic [1:0][31:0]    lane_asm_out_strobe;
   logic [1:0]          lane_asm_out_first;
-  logic [1:0][58:0]    lane_rest_addr;
-  logic [1:0][255:0]   lane_rest_data;
-  logic [1:0][31:0]    lane_rest_strobe;
 
   // four word slots in order: lane 0 full word, lane 0 flush, lane 1 full word, lane 1 flush
   logic [3:0]          slot_valid;
@@ -833,13 +770,12 @@ module nto_place #(
     logic         flush_rest;
 
     // lane 1 continues from lane 0 when both go in one cycle
-    // lane 0 continues the assembly word, or else a held word of its connection
     if (l == 0) begin : g_from_register
-      assign in_valid = asm_valid_q || hold_use;
+      assign in_valid = asm_valid_q;
       assign in_addr = asm_addr_q;
-      assign in_data = asm_valid_q ? asm_data_q : {8'd0, hold_merge_data};
-      assign in_strobe = asm_valid_q ? asm_strobe_q : {1'b0, hold_merge_strobe};
-      assign in_first = asm_valid_q && asm_first_q;
+      assign in_data = asm_data_q;
+      assign in_strobe = asm_strobe_q;
+      assign in_first = asm_first_q;
     end else begin : g_from_lane0
       assign in_valid = s2_done_q[0] ? asm_valid_q : lane_asm_out_valid[0];
       assign in_addr = s2_done_q[0] ? asm_addr_q : lane_asm_out_addr[0];
@@ -893,23 +829,13 @@ module nto_place #(
     assign slot_low[2*l] = s2_word_low_q[l];
     assign slot_data[2*l] = merged_data;
     assign slot_strobe[2*l] = merged_strobe;
-    assign slot_close[2*l] = merged_first || ((s2_exact_q[l] || hold_take[l]) && end_run[l]);
+    assign slot_close[2*l] = merged_first || (s2_exact_q[l] && end_run[l]);
     assign slot_cccid[2*l] = s2_cccid_q[l];
 
     // Flush at the end of the run. A PDU's first word waits for one more record of its run at most,
     // so that the first burst is not held back by a trickle of short beats.
     assign flush_rest = end_run[l] || (in_valid && in_first && !s2_full_q[l]);
     assign slot_valid[2*l+1] = s2_seg_ok_q[l] && rest_valid && flush_rest;
-
-    // A partial rest word of a run that stops mid-PDU is held instead of flushed. The PDU's first
-    // word is never held, so that the first burst still follows the end of the run.
-    // The burst ahead of a held word closes on this lane's full word, so a lane without one holds
-    // only when no burst is open.
-    assign hold_take[l] = s2_seg_ok_q[l] && rest_valid && end_run[l] && !s2_seg_last_q[l] && !rest_first
-                          && hold_room && !s2_any_cpl && (s2_full_q[l] || (l == 0 && !burst_open_q));
-    assign lane_rest_addr[l] = rest_addr;
-    assign lane_rest_data[l] = rest_data;
-    assign lane_rest_strobe[l] = rest_strobe;
     assign slot_addr[2*l+1] = rest_addr;
     assign slot_low[2*l+1] = s2_word_low_q[l] + 2'(s2_full_q[l] && !s2_exact_q[l]);
     assign slot_data[2*l+1] = rest_data;
@@ -982,12 +908,10 @@ module nto_place #(
     end
     step_both = 3'(lane_words[0]) + 3'(lane_words[1]) <= 3'd2 && 3'(lane_cpls[0]) + 3'(lane_cpls[1]) <= 3'd2
                 && !(s2_r2t_q[0] && s2_r2t_q[1]);
-    step_lane[0] = s2_valid_q && !s2_done_q[0] && !evict_valid_q;
-    step_lane[1] = s2_valid_q && !s2_done_q[1] && (s2_done_q[0] || step_both) && !evict_valid_q;
-    idle_flush = !s2_valid_q && (asm_valid_q || burst_open_q) && !evict_valid_q;
-    // An eviction needs only the word and burst queues. The completions that wait for it have
-    // marks beyond the bursts closed until it is done.
-    commit = evict_valid_q ? word_room && burst_room : (s2_valid_q || idle_flush) && room;
+    step_lane[0] = s2_valid_q && !s2_done_q[0];
+    step_lane[1] = s2_valid_q && !s2_done_q[1] && (s2_done_q[0] || step_both);
+    idle_flush = !s2_valid_q && (asm_valid_q || burst_open_q);
+    commit = (s2_valid_q || idle_flush) && room;
     done_after[0] = s2_done_q[0] || (commit && step_lane[0]);
     done_after[1] = s2_done_q[1] || (commit && step_lane[1]);
     s2_complete = s2_valid_q && done_after[0] && done_after[1] && writes_done;
@@ -998,8 +922,8 @@ module nto_place #(
   // A step takes at most two of the four slots: pick them in order, then close bursts. A word closes
   // its burst at a 128-byte boundary or when its slot says so.
   always_comb begin
-    slot_take = {step_lane[1] & slot_valid[3] & !hold_take[1], step_lane[1] & slot_valid[2],
-                 step_lane[0] & slot_valid[1] & !hold_take[0], step_lane[0] & slot_valid[0]};
+    slot_take = {step_lane[1] & slot_valid[3], step_lane[1] & slot_valid[2],
+                 step_lane[0] & slot_valid[1], step_lane[0] & slot_valid[0]};
     pick[0] = slot_take[0] ? 2'd0 : slot_take[1] ? 2'd1 : slot_take[2] ? 2'd2 : 2'd3;
     pick[1] = slot_take[0] ? (slot_take[1] ? 2'd1 : slot_take[2] ? 2'd2 : 2'd3)
               : slot_take[1] ? (slot_take[2] ? 2'd2 : 2'd3) : 2'd3;
@@ -1061,214 +985,6 @@ module nto_place #(
       burst_out[0].cccid = burst_open_q ? burst_cccid_q : asm_cccid_q;
       burst_count = 2'd1;
       burst_open_next = 1'b0;
-    end
-
-    // an evicted held word is a burst of its own
-    if (evict_valid_q) begin
-      word_out[0].data = {8'd0, evict_data_q};
-      word_out[0].strobe = {1'b0, evict_strobe};
-      word_out[0].last = 1'b1;
-      word_count = 2'd1;
-      burst_out[0].addr = evict_addr_q;
-      burst_out[0].len = 2'd0;
-      burst_out[0].cccid = evict_cccid_q;
-      burst_count = 2'd1;
-      burst_open_next = 1'b0;
-    end
-  end
-
-  // held words: match, merge, allocation and eviction
-  function automatic logic [HOLD_DEPTH-1:0] lowest(input logic [HOLD_DEPTH-1:0] set);
-    lowest = '0;
-    for (int e = HOLD_DEPTH - 1; e >= 0; e--) begin
-      if (set[e]) begin
-        lowest = '0;
-        lowest[e] = 1'b1;
-      end
-    end
-  endfunction
-
-  // The record in S1 takes the held word of its connection and command if it continues the PDU.
-  // A connection's payload is in order, so a held word is the one its next payload record
-  // continues, unless that record carries a header or the connection was reset.
-  always_comb begin
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      s1_hold_conn[e] = hold_valid_q[e] && hold_conn_q[e] == s1_q.conn;
-      s1_hold_hit[e] = s1_hold_conn[e] && hold_merge_q[e] && !s1_q.lane[0].hdr_valid && s1_q.lane[0].seg_valid
-                       && hold_cccid_q[e] == s1_q.cccid[0];
-    end
-  end
-
-  // A word written or held in the last step is later in the receive stream than every older held
-  // word at its address, so its strobes are taken out of theirs. The held word is then written
-  // after it without overwriting its bytes, which leaves the host memory as in receive order.
-  // The eviction register is loaded in the step of a completion, so the words of that step mask
-  // it in the same way.
-  always_comb begin
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      logic [30:0] overwritten;
-      overwritten = '0;
-      for (int k = 0; k < 2; k++) begin
-        if (wrote_valid_q[k] && wrote_addr_q[k] == hold_addr_q[e]) begin
-          overwritten = overwritten | wrote_strobe_q[k];
-        end
-      end
-      if (hold_new_q != '0 && hold_new_addr_q == hold_addr_q[e]) begin
-        overwritten = overwritten | hold_new_strobe_q;
-      end
-      hold_strobe[e] = hold_new_q[e] ? hold_strobe_q[e] : hold_strobe_q[e] & ~overwritten;
-    end
-
-    evict_strobe = evict_strobe_q;
-    for (int k = 0; k < 2; k++) begin
-      if (wrote_valid_q[k] && wrote_addr_q[k] == evict_addr_q) begin
-        evict_strobe = evict_strobe & ~wrote_strobe_q[k];
-      end
-    end
-  end
-
-  always_comb begin
-    hold_use = s2_hold_any_q && s2_seg_ok_q[0] && !asm_valid_q;
-    hold_free = ~hold_valid_q | (hold_use && !s2_done_q[0] ? s2_hold_hit_q : '0);
-    hold_room = !(&hold_valid_q) || (hold_use && !s2_done_q[0]);
-    hold_alloc_pick = lowest(hold_free);
-    hold_lane1 = step_lane[1] && hold_take[1];
-    s2_any_cpl = s2_hdr_cpl_q != 2'b00 || s2_end_cpl_q != 2'b00;
-
-    // the run's first word merges the held word that the record matched in S1
-    hold_merge_data = '0;
-    hold_merge_strobe = '0;
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      hold_merge_data = hold_merge_data | ({248{s2_hold_hit_q[e]}} & hold_data_q[e]);
-      hold_merge_strobe = hold_merge_strobe | ({31{s2_hold_hit_q[e]}} & hold_strobe[e]);
-    end
-
-    evict_done = evict_valid_q && word_room && burst_room;
-    hold_consumed = commit && step_lane[0] && hold_use ? s2_hold_hit_q : '0;
-    hold_evicted = evict_done ? evict_pick_q : '0;
-    hold_added = commit && ((step_lane[0] && hold_take[0]) || hold_lane1) ? hold_alloc_pick : '0;
-
-    // A completion waits for every held word, which the following cycles evict before any
-    // other burst closes.
-    hold_left = hold_valid_q & ~(step_lane[0] && hold_use ? s2_hold_hit_q : '0);
-    hold_count = '0;
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      hold_count = hold_count + 7'(hold_valid_q[e]);
-    end
-    // a record matches one held word at most
-    hold_owed = hold_count - 7'(step_lane[0] && hold_use);
-
-    // Next eviction: every word left by a completion, taken from the step's own next state so that
-    // the first one goes out in the following cycle, then one at a time while placement is idle.
-    // Steps wait while the eviction register is full, so a step never competes with an eviction.
-    cpl_step = commit && s2_valid_q && cpl_count != 2'd0;
-    place_idle = !s2_valid_q && !s1_valid_q && !asm_valid_q && !burst_open_q;
-    evict_staged = evict_valid_q ? evict_pick_q : '0;
-    evict_wait_rest = hold_wait_q & ~evict_staged;
-    evict_valid_rest = hold_valid_q & ~evict_staged;
-    evict_load = 1'b0;
-    evict_valid_next = evict_valid_q && !evict_done;
-    evict_next_pick = lowest(evict_wait_rest);
-    if (cpl_step) begin
-      evict_load = hold_left != '0;
-      evict_valid_next = hold_left != '0;
-      evict_next_pick = lowest(hold_left);
-    end else if (!evict_valid_q || evict_done) begin
-      if (evict_wait_rest != '0) begin
-        evict_load = 1'b1;
-        evict_valid_next = 1'b1;
-      end else if (place_idle && evict_valid_rest != '0) begin
-        evict_load = 1'b1;
-        evict_valid_next = 1'b1;
-        evict_next_pick = lowest(evict_valid_rest);
-      end
-    end
-
-    if (net_down) begin
-      s2_hold_hit_next = '0;
-    end else if (pipe_advance) begin
-      s2_hold_hit_next = s1_valid_q ? s1_hold_hit & ~hold_evicted & ~hold_consumed & ~hold_added : '0;
-    end else begin
-      s2_hold_hit_next = s2_hold_hit_q & ~hold_evicted & ~hold_consumed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid_q <= '0;
-      hold_merge_q <= '0;
-      hold_wait_q <= '0;
-      hold_new_q <= '0;
-      wrote_valid_q <= 2'b00;
-      s2_hold_hit_q <= '0;
-      s2_hold_any_q <= 1'b0;
-      evict_valid_q <= 1'b0;
-    end else begin
-      hold_valid_q <= (hold_valid_q & ~hold_consumed & ~hold_evicted) | hold_added;
-      if (net_down) begin
-        hold_merge_q <= '0;
-      end else if (pipe_advance && s1_valid_q) begin
-        hold_merge_q <= (hold_merge_q & ~s1_hold_conn) | hold_added;
-      end else begin
-        hold_merge_q <= hold_merge_q | hold_added;
-      end
-      if (cpl_step) begin
-        hold_wait_q <= hold_left;
-      end else begin
-        hold_wait_q <= hold_wait_q & ~hold_evicted;
-      end
-      hold_new_q <= hold_added;
-      for (int k = 0; k < 2; k++) begin
-        wrote_valid_q[k] <= commit && !evict_valid_q && word_count > 2'(k);
-      end
-      s2_hold_hit_q <= s2_hold_hit_next;
-      s2_hold_any_q <= s2_hold_hit_next != '0;
-      evict_valid_q <= evict_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      wrote_addr_q[k] <= idle_flush ? asm_addr_q : pick_addr[k];
-      wrote_strobe_q[k] <= word_out[k].strobe[30:0];
-    end
-    hold_new_addr_q <= lane_rest_addr[hold_lane1];
-    hold_new_strobe_q <= lane_rest_strobe[hold_lane1][30:0];
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      if (hold_added[e]) begin
-        hold_conn_q[e] <= s2_conn_q;
-        hold_cccid_q[e] <= s2_cccid_q[hold_lane1];
-        hold_addr_q[e] <= lane_rest_addr[hold_lane1];
-        hold_data_q[e] <= lane_rest_data[hold_lane1][247:0];
-        hold_strobe_q[e] <= lane_rest_strobe[hold_lane1][30:0];
-      end else begin
-        hold_strobe_q[e] <= hold_strobe[e];
-      end
-    end
-
-    if (evict_load) begin
-      logic [58:0]  addr;
-      logic [247:0] data;
-      logic [30:0]  strobe;
-      logic [8:0]   cccid;
-      addr = '0;
-      data = '0;
-      strobe = '0;
-      cccid = '0;
-      for (int e = 0; e < HOLD_DEPTH; e++) begin
-        addr = addr | ({59{evict_next_pick[e]}} & hold_addr_q[e]);
-        data = data | ({248{evict_next_pick[e]}} & hold_data_q[e]);
-        strobe = strobe | ({31{evict_next_pick[e]}} & hold_strobe[e]);
-        cccid = cccid | ({9{evict_next_pick[e]}} & hold_cccid_q[e]);
-      end
-
-      evict_pick_q <= evict_next_pick;
-      evict_addr_q <= addr;
-      evict_data_q <= data;
-      evict_strobe_q <= strobe;
-      evict_cccid_q <= cccid;
-    end else begin
-      evict_strobe_q <= evict_strobe;
     end
   end
 
@@ -1418,15 +1134,11 @@ module nto_place #(
     end
   end
 
-  // Completion marks count the bursts closed before each entry and the held words. Held words
-  // leave after every burst of the step, so where any are held an entry counts all of the step's.
-  logic [6:0] mark_base;
-
+  // completion marks count the bursts closed before each entry
   always_comb begin
-    mark_base = bursts_closed_q + hold_owed;
     cpl_push = cpl_out;
     for (int e = 0; e < 2; e++) begin
-      cpl_push[e].mark = mark_base + (hold_owed != 7'd0 ? 7'(burst_count) : cpl_out[e].mark);
+      cpl_push[e].mark = bursts_closed_q + cpl_out[e].mark;
     end
   end
 
@@ -1452,7 +1164,7 @@ module nto_place #(
     if (!rst_n) begin
       wr_idle_q <= 1'b0;
     end else begin
-      wr_idle_q <= axi_idle && !asm_valid_q && !burst_open_q && hold_valid_q == '0;
+      wr_idle_q <= axi_idle && !asm_valid_q && !burst_open_q;
     end
   end
 

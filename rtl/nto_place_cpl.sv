@@ -102,8 +102,7 @@ module nto_place_cpl #(
   assign load = next_valid_q && next_ready && (!valid_q || host_cpl_ready);
 
   // The oldest entry that has not left is in next_q, else at the queue's head. Placement closes at
-  // most two bursts a cycle, so with the flag a cycle late the lag stays below 53. A mark may also
-  // lie up to 18 bursts ahead, for held words still to be written; such a lag reads negative.
+  // most two bursts a cycle, so with the flag a cycle late the lag stays below 53.
   assign oldest_valid = next_valid_q || head_valid;
   assign oldest_mark = next_valid_q ? next_q[16:10] : head[16:10];
   assign oldest_lag = closed_count - oldest_mark;
