@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=returns,cccid_range",
-      "+test=minpdu,interleave_rate",
+      "+test=minpdu,interleave_rate,turn_short,turn_wide,turn_cpl",
       "+test=mss",
       "+test=reset_core,reset_ports",
       "+test=reset_net,reset_handshake",

@@ -198,7 +198,6 @@ module asity_nto_tb;
     realtime   aw_edge;
     int        aw_index;
     int        stalls;
-    int        place_waits;
     longint    last_byte = -1;
     bit        holds_first = 0;
     c2h_start  starts[$];
@@ -232,10 +231,6 @@ module asity_nto_tb;
   // Receive latency bounds in core cycles: from the FIFO read, and from the net handshake
   localparam int READ_LATENCY_LIMIT = 12;
   localparam int NET_LATENCY_LIMIT = 18;
-
-  // Beats of one PDU's data that must come ahead of a beat before its run is
-  // known to go on, which covers the drain of any earlier stall of placement
-  localparam int RUN_LEAD_BEATS = 40;
 
   u8 crc_vectors[0:143];
 
@@ -394,16 +389,6 @@ module asity_nto_tb;
     int         uncertain_conn = -1;
     int         last_activity = 0;
 
-    // Beats whose run goes on into the next beat unless placement waited, with
-    // the count of waits at the take of the first beat of their lead
-    int         rx_runs_on[int];
-    int         rx_take_waits[int];
-    int         rx_data_beats = 0;
-    int         place_waits = 0;
-    int         rx_last_conn = -1;
-    int         rx_calm = 0;
-    realtime    rx_full_time = -1000.0;
-
     // Receive latency from the FIFO read, on RTL only
     unread_beat_t unread[$];
     fifo_read_t read_seen;
@@ -514,14 +499,6 @@ module asity_nto_tb;
       // write-channel stalls and a full burst window count as contention for the latency
       if (host_awready !== 1'b1 || host_wready !== 1'b1 || aw_count - b_count >= 16)
         stall_count++;
-
-      // Anything that can hold placement up, and with it the FIFO reads. The
-      // completion and R2T queues are judged from the model, which counts
-      // entries that placement has not reached yet.
-      if (host_awready !== 1'b1 || host_wready !== 1'b1 || aw_count - b_count >= 16 || !core_rst_n ||
-          (host_cpl_valid && host_cpl_ready !== 1'b1) || (host_r2t_valid && host_r2t_ready !== 1'b1) ||
-          model.cpl_q.size() >= 3 || model.r2t_q.size() >= 2 || csr_awvalid || csr_wvalid)
-        place_waits++;
     endtask
 
     // Pairs a FIFO read with the oldest accepted beat of the same content. Beats
@@ -663,7 +640,6 @@ module asity_nto_tb;
           $display("%t AW 0x%0h length %0d from %t", $realtime, host_awaddr, host_awlen + 1, burst.aw_edge);
         burst.aw_index = aw_presented;
         burst.stalls = stall_count;
-        burst.place_waits = place_waits;
         bursts.push_back(burst);
       end else if (host_awaddr !== aw_addr_shown || host_awlen !== aw_len_shown) begin
         fail("AW payload changed while host_awvalid waited");
@@ -773,10 +749,6 @@ module asity_nto_tb;
     // last data byte, or where its PDU's data in a receive beat ends (the
     // connection changes or its run stops). A PDU's first burst may also close
     // after its first word, which the receive latency needs.
-    //
-    // A run that stops mid-PDU holds back its partial last word, so its burst
-    // may also end on the word before, unless the beat's run is known to go on.
-    // A held word written alone may lose its top bytes to later payload.
     function automatic void check_burst_end(burst_t burst);
       longint unsigned line;
       int              lane;
@@ -788,13 +760,7 @@ module asity_nto_tb;
       lane = burst.last_byte % 32;
       if (model.line_pdu_end[line][lane] || model.line_beat_end[line][lane])
         return;
-      if (lane == 31 && model.word_end_beat.exists(burst.last_byte) &&
-          !(rx_runs_on.exists(model.word_end_beat[burst.last_byte]) &&
-            rx_runs_on[model.word_end_beat[burst.last_byte]] == burst.place_waits))
-        return;
-      if (burst.len == 0 && lane < 31 && model.line_again[line][lane + 1])
-        return;
-      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary and not before a held word",
+      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary",
                      burst.addr, burst.len + 1, burst.last_byte));
     endfunction
 
@@ -1070,9 +1036,6 @@ module asity_nto_tb;
           fail("net-side control output unknown after reset");
       end
 
-      rx_calm = (checks_on && core_rst_n && net_rst_n) ? rx_calm + 1 : 0;
-      if (rx_calm >= 32 && net_rx_valid && net_rx_ready === 1'b0)
-        rx_full_time = $realtime;
       decide_rx_beats();
       sample_net_rx();
       sample_net_tx();
@@ -1120,8 +1083,6 @@ module asity_nto_tb;
       if (fifo_probe_bound)
         unread.push_back('{-1, beat.conn, beat.bytes, beat.data});
       rx_lost++;
-      rx_last_conn = -1;
-      rx_data_beats = 0;
     endfunction
 
     function automatic void take_rx_beat(rx_beat_t beat);
@@ -1134,7 +1095,6 @@ module asity_nto_tb;
       if (probe_armed && probe_time < 0)
         probe_time = $realtime + net_period / 2.0 - net_settle;
 
-      rx_take_waits[rx_seq] = place_waits;
       if (beat.conn == uncertain_conn) begin
         // the connection opens or closes around this beat, so parse it and accept either outcome
         int cpl_before = model.cpl_q.size();
@@ -1144,24 +1104,9 @@ module asity_nto_tb;
         model.conn_open[uncertain_conn] = was_open;
         for (int i = cpl_before; i < model.cpl_q.size(); i++)
           model.cpl_q[i].optional = 1;
-        rx_data_beats = 0;
       end else begin
-        int  phase_before = model.phase[beat.conn];
-        int  left_before = model.left[beat.conn];
-        bit  data_only;
         model.rx_beat(beat.conn, beat.data, beat.bytes, rx_seq);
-        data_only = phase_before == PH_DATA && model.phase[beat.conn] == PH_DATA && model.place_ok[beat.conn] &&
-                    left_before - model.left[beat.conn] == beat.bytes;
-        rx_data_beats = !data_only ? 0 : (beat.conn == rx_last_conn) ? rx_data_beats + 1 : 1;
       end
-
-      // The FIFO held 64 beats at most 32 core cycles ago, so the last beat had
-      // 30 or more ahead of it and this one was in the FIFO when it was read. The
-      // reads then go on unless placement waited, which the lead of plain data
-      // beats and the count of waits up to the burst's AW rule out.
-      if (rx_data_beats >= RUN_LEAD_BEATS + 2 && $realtime - rx_full_time <= 32.0 * core_period)
-        rx_runs_on[rx_seq - 1] = rx_take_waits[rx_seq - 1 - RUN_LEAD_BEATS];
-      rx_last_conn = beat.conn;
       rx_seq++;
     endfunction
 
@@ -3633,6 +3578,109 @@ module asity_nto_tb;
       check_counters();
     endtask
 
+    // Receive rate with many connections in turn, in the three traffic patterns of the interface's
+    // Throughput and latency section that a run of two beats or more must still read at one beat per
+    // cycle: 64-byte segments of connections picked at random, segments of 33 to 1,460 bytes on up to
+    // 256 connections, and PDUs each followed by a CapsuleResp whose CID has no context. Consecutive
+    // segments come from connections of opposite CID parity, so no two C2HData headers on one
+    // context bank come within two cycles. The net side is faster than the core, so the receive FIFO
+    // never runs empty in the window of 20,000 cycles.
+    task automatic turn_case(string label, int count, int first_cid, int seg_min, int seg_max, int pdu_min,
+                             int pdu_max, bit random_order, bit capsules, int total, inout real lowest);
+      int sent = 0;
+      int turn = 0;
+      int parity = 0;
+
+      for (int i = 0; i < count; i++) begin
+        open_conn(i, capsules ? 1'b0 : chance(50), chance(50));
+        issue(i, first_cid + i, 1 << 20);
+      end
+      wait_capsules(20000);
+      while (sent < total) begin
+        int conn;
+        int length = rand_range(seg_min, seg_max);
+        if (random_order) begin
+          // a connection of the other parity than the last, picked at random
+          conn = 2 * (($urandom % (count / 2))) + parity;
+          parity = 1 - parity;
+        end else begin
+          conn = turn;
+          turn = (turn + 1) % count;
+        end
+        while (streams[conn].size() < length) begin
+          append(conn, next_c2h(first_cid + conn, rand_range(pdu_min, pdu_max)));
+          if (capsules)
+            append(conn, capsule_resp(rand_range(512, 65535), 0));
+        end
+        emit_segment(conn, length);
+        sent += length;
+      end
+
+      wait_cycles(40);
+      measure_ratio(label, C_RX_BEATS, C_RX_BUSY, 20000, 0.999, 0);
+      $display("%s: %0.4f beat per busy cycle", label, measured_ratio);
+      if (measured_ratio < lowest)
+        lowest = measured_ratio;
+
+      drain();
+
+      // the connections stop inside their last PDU, and the next case opens them again
+      for (int i = 0; i < count; i++)
+        streams[i].delete();
+    endtask
+
+    // a: 64-byte segments (runs of two beats) of 8,000-byte PDUs, on connections picked at random
+    task automatic run_turn_short();
+      real lowest = 2.0;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      turn_case("receive rate of 64 connections at random, segments of 64 bytes", 64, 0, 64, 64, 8000, 8000,
+                1, 0, 24000 * 32, lowest);
+      turn_case("receive rate of 256 connections at random, segments of 64 bytes", 256, 256, 64, 64, 8000, 8000,
+                1, 0, 24000 * 32, lowest);
+      $display("FIGURE turn_short_rx_beats_per_cycle %0.4f", lowest);
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
+    // b: segments of 33 to 1,460 bytes of 1,000- to 8,000-byte PDUs, on 32 and on 256 connections in turn
+    task automatic run_turn_wide();
+      real lowest = 2.0;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      turn_case("receive rate of 32 connections in turn, segments of 33 to 1460 bytes", 32, 0, 33, 1460, 1000,
+                8000, 0, 0, 24000 * 32, lowest);
+      turn_case("receive rate of 256 connections in turn, segments of 33 to 1460 bytes", 256, 256, 33, 1460,
+                1000, 8000, 0, 0, 24000 * 32, lowest);
+      $display("FIGURE turn_wide_rx_beats_per_cycle %0.4f", lowest);
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
+    // c: 1,000- to 2,000-byte PDUs on 16 connections in turn, each followed by a 24-byte CapsuleResp
+    // whose CID is 512 or more, in segments of 1,440 bytes and then of 64 bytes
+    task automatic run_turn_cpl();
+      real lowest = 2.0;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      turn_case("receive rate of 16 connections in turn with completions, segments of 1440 bytes", 16, 0, 1440,
+                1440, 1000, 2000, 0, 1, 24000 * 32, lowest);
+      turn_case("receive rate of 16 connections in turn with completions, segments of 64 bytes", 16, 16, 64, 64,
+                1000, 2000, 0, 1, 24000 * 32, lowest);
+      $display("FIGURE turn_cpl_rx_beats_per_cycle %0.4f", lowest);
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
   endclass
 
   nto_bench bench = new;
@@ -3784,6 +3832,9 @@ module asity_nto_tb;
       "reset_handshake": bench.run_reset_handshake();
       "reset_ports": bench.run_reset_ports();
       "interleave_rate": bench.run_interleave_rate();
+      "turn_short":  bench.run_turn_short();
+      "turn_wide":   bench.run_turn_wide();
+      "turn_cpl":    bench.run_turn_cpl();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

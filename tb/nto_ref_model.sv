@@ -186,7 +186,6 @@ package nto_ref_model;
     c2h_start        open_start[CONNECTIONS];
     bit              beat_placed;
     longint unsigned beat_last_addr;
-    longint unsigned beat_span_first;
     bit              pdu_complete[CONNECTIONS];
     cpl_entry        open_report[CONNECTIONS];
 
@@ -220,11 +219,6 @@ package nto_ref_model;
     bit [31:0]  line_beat_end[longint unsigned];
     bit [31:0]  line_pdu_first[longint unsigned];
     c2h_start   start_at[longint unsigned];
-
-    // The end of the last full host word of a beat whose data goes on into a
-    // partial word, with the beat's number, and bytes placed more than once
-    int         word_end_beat[longint unsigned];
-    bit [31:0]  line_again[longint unsigned];
 
     // Transmit source state
     bit         sqe_half;
@@ -405,12 +399,8 @@ package nto_ref_model;
           break;
         rx_byte(c, data[8*i +: 8], seq);
       end
-      if (beat_placed) begin
-        longint unsigned word_start = {beat_last_addr[63:5], 5'd0};
+      if (beat_placed)
         line_beat_end[beat_last_addr >> 5][beat_last_addr[4:0]] = 1;
-        if (beat_last_addr[4:0] != 5'd31 && beat_span_first < word_start)
-          word_end_beat[word_start - 1] = seq;
-      end
     endfunction
 
     function void rx_byte(int c, u8 value, int seq);
@@ -442,8 +432,6 @@ package nto_ref_model;
         PH_DATA: begin
           if (place_ok[c]) begin
             longint unsigned addr = place_addr[c];
-            if (!beat_placed || open_start[c] != null || addr != beat_last_addr + 1)
-              beat_span_first = addr;
             expect_byte(addr, value, pdu_cid[c]);
             if (open_start[c] != null) begin
               open_start[c].data_seq = seq;
@@ -620,11 +608,9 @@ package nto_ref_model;
         line_pdu_end[line] = '0;
         line_beat_end[line] = '0;
         line_pdu_first[line] = '0;
-        line_again[line] = '0;
         line_cid[line] = '0;
       end
       if (line_expect[line][lane]) begin
-        line_again[line][lane] = 1;
         if (!line_written[line][lane])
           byte_older[addr].push_back('{line_cid[line][lane], line_data[line][8*lane +: 8]});
       end
