@@ -301,10 +301,11 @@ ECO 1's saturating counters. The chip sees these changes against release
   ``host_cpl`` stops receive after that much payload.
 - A core reset that comes while the FIFO handshake is releasing is flushed
   like any other.
-- A partial host word held at the end of a connection's run may be written
-  after later payload, as a burst of its own or with the connection's next
-  payload, and it then no longer carries the bytes that the later payload
-  has written (*Asity-NTO interface*, Host write master).
+- With connections in turn, a run that stops inside a PDU's data at a
+  partial host word costs a W beat of its own, so receive reads 0.67 to 0.99
+  beat per cycle there, not one (*Asity-NTO interface*, Throughput and
+  latency). Runs of two beats of unaligned payload on connections in turn
+  fall below the line rate.
 - The eight error counters (``RX_HDGST_ERR``, ``RX_DDGST_ERR``,
   ``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``, ``TX_DISCARDED``,
   ``TX_SQE_ERR`` and ``TX_FRAMING_ERR``) stop at 0xFFFFFFFF, as ECO 1 made

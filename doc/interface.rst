@@ -193,10 +193,9 @@ Three rules order the channels:
   issuing a seventeenth.
 
 Where two commands' buffers overlap, the payload later in the receive stream
-is written last. Bursts leave on one ID in receive order, except that a partial
-host word at the end of a connection's run may be held and written later, as
-a burst of its own or with the connection's next payload; it then no longer
-carries the bytes that later payload has written.
+is written last, since bursts leave on one ID in receive order. A partial host
+word at the end of a connection's run is written in that run, and the
+connection's next run writes the rest of the word in a W beat of its own.
 
 Payload placement is described under `Placement`_.
 
@@ -816,8 +815,14 @@ Throughput and latency
 
 Receive reads one beat per core cycle from the receive FIFO while the FIFO
 holds a beat and no host port back-pressures, when the beats come in runs of
-two beats or more of one connection. These cases read fewer:
+two beats or more of one connection and a run that stops inside a C2HData's
+data stops at the end of a host word. These cases read fewer:
 
+- a run that stops inside a C2HData's data with a partial host word writes
+  that word, and the connection's next run writes the rest of it again, so a
+  run of *n* beats of unaligned payload takes *n* + 1 W beats and is read at
+  up to *n* / (*n* + 1) beat per cycle. The table below gives the rates that
+  the testbench measures with connections in turn;
 - runs of one beat on alternating connections can fall to half rate;
 - completions leave at one per cycle, so a beat that ends two CapsuleResps
   needs two cycles of the completion port, and a burst of minimum-size
@@ -831,8 +836,37 @@ two beats or more of one connection. These cases read fewer:
   costs about five cycles, so 24-byte CapsuleResps are read at 0.43 beat per
   cycle (3 beats in 7 cycles).
 
+.. list-table:: Receive rate with connections in turn (``RX_BEATS`` over ``RX_BUSY`` in 20,000 cycles, or 1,000 for 2 and 16 connections)
+   :header-rows: 1
+
+   * - traffic, at unaligned host addresses
+     - connections
+     - beats per cycle
+   * - 64-byte segments (runs of two beats) of 8,000-byte C2HData, connections at random
+     - 64, 256
+     - 0.67 to 0.69
+   * - segments of 33 to 1,460 bytes of 1,000- to 8,000-byte C2HData, in turn
+     - 2, 16, 32, 256
+     - 0.98 to 0.99
+   * - 1,440-byte segments of C2HData, in turn
+     - 2, 16
+     - 0.98 to 0.99
+   * - 1,000- to 2,000-byte C2HData each followed by a CapsuleResp, 1,440-byte segments
+     - 16
+     - 0.99
+   * - the same in 64-byte segments
+     - 16
+     - 0.68 to 0.69
+
+The rates come from the testbench's ``interleave_rate``, ``turn_short``,
+``turn_wide`` and ``turn_cpl`` runs (*Asity-NTO testbench*, Runs) in the
+four-state and the two-state simulator. They fall short of the one beat per
+cycle that the requirements ask for. Runs of two beats on connections in turn
+also fall below the line rate.
+
 At line rate the TCP engine delivers at most 0.735 beat per core cycle. A burst
-of minimum-size CapsuleResps keeps up with it. Runs of one beat on alternating
+of minimum-size CapsuleResps keeps up with it. Runs of two beats of unaligned
+payload on connections in turn, runs of one beat on alternating
 connections, C2HData PDUs of fewer than 2.8 beats (89 bytes) on one bank and
 one-beat C2HData PDUs on alternating banks can throttle the line. One
 extractor would throttle it with minimum-size PDUs, which is why
