@@ -186,7 +186,7 @@ foreach supply {VDD VSS} {
 # Each chain runs through buffers, its scan flops (with a lockup latch at each change of clock tree) and
 # an AND with scan_mode to scan_out. Buffers and pairs of inverters that repair puts on the way are
 # followed; a pin behind an odd number of inverters is no link of the chain.
-proc next_on_chain {net lockup_cell} {
+proc next_on_chain {net lockup_cells} {
   set found {}
   set nets [list $net 0]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -202,7 +202,7 @@ proc next_on_chain {net lockup_cell} {
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {([string match SDF* $cell] && $pin eq "SI") || ($cell eq $lockup_cell && $pin eq "D")} {
+        if {([string match SDF* $cell] && $pin eq "SI") || ([string match $lockup_cells $cell] && $pin eq "D")} {
           if {!$inverted} { lappend found $iterm }
         } elseif {[string match AND2* $cell]} {
           set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
@@ -240,7 +240,8 @@ proc root_of {inst} {
 
 if {$::env(CHECK_STAGE) eq "place"} {
   set chains [dict get $settings SCAN_CHAINS]
-  set lockup_cell [dict get $settings SCAN_LOCKUP_CELL]
+  # placement repair may size the lockup latches, so any drive strength and threshold of the cell counts
+  set lockup_cells [regsub {x[0-9]+_ASAP7_75t_.*$} [dict get $settings SCAN_LOCKUP_CELL] {x*_ASAP7_75t_*}]
   set lengths {}
   set total 0
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -250,7 +251,7 @@ if {$::env(CHECK_STAGE) eq "place"} {
     set latched 0
     set gated 0
     while {1} {
-      set next [next_on_chain $net $lockup_cell]
+      set next [next_on_chain $net $lockup_cells]
       if {[llength $next] != 1} {
         lappend faults "chain $chain has [llength $next] ways on after $length flops"
         break
@@ -272,7 +273,7 @@ if {$::env(CHECK_STAGE) eq "place"} {
         set latched 0
         incr length
         set net [[$inst findITerm QN] getNet]
-      } elseif {$cell eq $lockup_cell} {
+      } elseif {[string match $lockup_cells $cell]} {
         set latched 1
         set net [[$inst findITerm Q] getNet]
       } else {
