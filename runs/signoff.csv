@@ -1,22 +1,20 @@
 name,figure,value
-asity_nto,bench_cpl_per_cycle,0.9646
-asity_nto,bench_cycles,15136
-asity_nto,bench_interleave_rx_beats_per_cycle,1
+asity_nto,bench_cycles,15138
 asity_nto,bench_rx_beats_per_cycle,1
 asity_nto,bench_tx_beats_per_cycle,1
-asity_nto,cell_area_um2,28738
-asity_nto,core_area_um2,66818.2
-asity_nto,die_area_um2,69131.4
+asity_nto,cell_area_um2,23451.9
+asity_nto,core_area_um2,57102.6
+asity_nto,die_area_um2,59242.9
 asity_nto,excepted_endpoints,144
 asity_nto,exceptions,12
-asity_nto,hold_slack_ns,0.007906
+asity_nto,hold_slack_ns,0.003679
 asity_nto,max_delays_ns,0.94
 asity_nto,period_ns,0.941176
-asity_nto,power_mw,224.048
-asity_nto,setup_slack_ns,0.002461
-asity_nto,synth_cells,170958
-asity_nto,timed_endpoints,147080
-asity_nto,wire_length_um,1.61081e+06
+asity_nto,power_mw,210.134
+asity_nto,setup_slack_ns,0.020625
+asity_nto,synth_cells,137926
+asity_nto,timed_endpoints,121486
+asity_nto,wire_length_um,1.25446e+06
 asity_nto_eco1,bench_cpl_per_cycle,0.9646
 asity_nto_eco1,bench_cycles,15138
 asity_nto_eco1,bench_rx_beats_per_cycle,1
