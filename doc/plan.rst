@@ -302,14 +302,10 @@ words that are already in the buffer, so every burst's data has been read
 from the receive FIFO and no burst waits for data behind another connection.
 A burst ends at a change of connection, at the end of the PDU's data, at four
 beats and at a 128-byte address boundary. Where a connection's run stops in the
-middle of its PDU with a partial last word, that word is held in a 16-entry
-store instead and merged into the first word of the connection's next run, so
-a run of n beats of unaligned payload needs n W beats, not n + 1. A held word
-is written as a one-beat burst of its own before any completion that follows
-it in the receive stream, when the store is full, and when placement is idle,
-and a later word to the same host word takes its bytes from the held word's
-strobes, so memory ends as if written in receive order. A core reset drops
-held words, and ``STATUS[3]`` waits for the store to empty. The first burst of a PDU is issued
+middle of its PDU with a partial last word, that word is written at the end of
+the run, and the connection's next run writes the rest of the host word, so a
+run of n beats of unaligned payload needs n + 1 W beats (see `Throughput and
+latency`_). The first burst of a PDU is issued
 as soon as its first word is complete or its run in the beat ends, instead of
 waiting for four beats, so that the latency bound holds.
 
@@ -404,8 +400,14 @@ transmit beats written per cycle while the transmit FIFO has room
 (``TX_BEATS`` over ``TX_ROOM``). Both are one beat per cycle in normal
 traffic. At line rate the net side delivers 200 Gb/s / 256 bits = 781.25
 million beats per second, which is 0.735 beat per core cycle. Receive reads
-less than one beat per cycle in four cases:
+less than one beat per cycle in five cases:
 
+- A run of n beats of unaligned payload that stops inside its PDU's data
+  needs n + 1 W beats, so with connections in turn receive reads n / (n + 1)
+  beat per cycle at most: 0.67 for runs of two beats, 0.98 to 0.99 for
+  segments of 33 to 1,460 bytes. One beat per cycle here would need a
+  partial word kept for each of the 256 connections until its next run,
+  which is 8 KB of storage.
 - One-beat segments on alternating connections need a slot read and a slot
   write in every cycle, and the slot RAM has one port, so they can fall to
   half rate. Segments of two beats or more leave a free cycle for the parked
@@ -616,11 +618,9 @@ single wire on M6 and M7, 0.16 um wide with 0.08 um spacing, and the scan
 clock mux, the divider and the ``cfg_clk`` mux sit at its far end. Over 250 um
 that wire costs about 35 ps at SS, while a repeater costs about 30 ps of its
 own, so the trunk has no repeater. The tree builder starts at the centre and
-balances everything below the trunk. The tree is built in LVT, since RVT
-buffers miss the cap by about 30 ps over this outline, and every cell on a
-clock path then takes its SLVT twin, which keeps the larger outline of the
-store of held words within the cap; the
-clock wires are estimated with the RC of M5 and M6, which the platform
+balances everything below the trunk. The tree is built in LVT, and every
+cell on a clock path then takes its SLVT twin, which leaves the latest
+``core_clk`` sink about 35 ps inside the cap at SS; the clock wires are estimated with the RC of M5 and M6, which the platform
 otherwise overestimates. The macros' clock pins are taken off before the tree
 is built and hung on the register tree afterwards, so that they are clocked
 with the flops that launch into them.

@@ -41,6 +41,7 @@ L3     1b1fc51                    GDS         +13.9     0         +8.4       42 
 T1     1b1fc51, SLVT clock paths  GDS         -0.5      -0.5      +7.8       97        0      \           `release_1.2.rst`_
 L4     1b1fc51                    GDS         -0.5      -0.5      +7.8       97        0      28,738      `release_1.2.rst`_
 T2     1b1fc51, clock gates       clock tree  +3.2      0         +2.9       \         \      \           `release_1.2.rst`_
+L5     d34ecce                    GDS         +8.1      0         +5.6       79        0      23,452      `release_1.2.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
@@ -50,9 +51,10 @@ ECO 1 on K6's final database, by a script and an incremental route with no globa
 (`eco1.rst`_); E2 is the layout of release 1.1 (`release_1.1.rst`_), and its area is the hold report's. L1 is the
 repaired RTL of release 1.2 without its store of held words, L2 adds the store, and L3 the
 completion-mark repair that L2's sign-off run led to. T1 is L3's RTL with the clock paths in SLVT, a
-trial; L4 is the same change on the main line (flow of dcf19d2), which repeats T1's figures, and is the
-layout of release 1.2; its area is the hold report's. T2 is the same RTL synthesized with clock gates,
-taken to the clock tree stage and stopped (`release_1.2.rst`_). The records of J1 and K6
+trial; L4 is the same change on the main line (flow of dcf19d2), which repeats T1's figures; its area is
+the hold report's. T2 is the same RTL synthesized with clock gates,
+taken to the clock tree stage and stopped (`release_1.2.rst`_). L5 is the RTL without the store
+(d34ecce) with L4's flow, and is the layout of release 1.2; its area is the hold report's. The records of J1 and K6
 give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
 the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
 kept. G is a placement alone, with the setup repair before the tree;

@@ -1,12 +1,16 @@
 Release 1.2
 ===========
 
-Release 1.2 of ``asity_nto`` repairs six faults of release 1.1's RTL, folds
+Release 1.2 of ``asity_nto`` repairs five faults of release 1.1's RTL, folds
 ECO 1's saturating error counters into the RTL and the testbench, and lays
-the block out again from the RTL: layout L4. This record gives the repairs
-with their tests, the layouts L1 to L4, the sign-off runs on L2, L3 and L4,
-a trial of the clock paths in SLVT (T1), which L4 takes onto the main line,
-and a trial of clock gates (T2).
+the block out again from the RTL: layout L5. A sixth item, receive at one
+beat per cycle with connections in turn, was mended in part by a store of
+held words, which broke the size ceiling and the die-area goal and was taken
+out again; receive still reads below one beat per cycle there. This record
+gives the repairs with their tests, the receive rate with connections in
+turn, the layouts L1 to L5, the sign-off runs on L2 to L5, a trial of the
+clock paths in SLVT (T1), which L4 and L5 take onto the main line, and a
+trial of clock gates (T2).
 
 Repairs and their tests
 -----------------------
@@ -51,9 +55,9 @@ repaired RTL. The five tests run in both simulators; each was run with seeds
      - host_bready is 1 0.001 ns after core_rst_n fell
    * - 6
      - receive reads 0.98 beat per cycle with connections in turn
-     - 80d8e06
-     - ``interleave_rate``
-     - receive rate of 2 connections in turn, segments of 33 to 1460 bytes 0.9832, below 0.995
+     - 80d8e06, taken out in d34ecce
+     - ``interleave_rate``, ``turn_short``, ``turn_wide``, ``turn_cpl``
+     - not repaired (below)
 
 Item 4 cannot be shown in zero-delay simulation. The sign-off command's
 crossing check stops at the reset synchronizers, so it does not see a
@@ -74,27 +78,78 @@ which the cfg synchronizer also takes. On the repaired RTL the only
 the first stage of ``u_csr/u_cfg_reset_core``. ``make reset-paths-case``
 edits a netlist back to the old connection and must see the fault.
 
-Item 6's repair holds a run's partial last host word in a store of 16
-entries and merges it into the connection's next run. With it,
-``interleave_rate`` reads 1.0000 in all four of its cases (2 and 16
-connections, segments of 33 to 1,460 bytes and of 1,440 bytes), the workload
-run's ``rx_beats_per_cycle`` 1.0000 (release 1.1 0.9756 in the four-state
-simulator) and the minimum-PDU run's ``cpl_per_cycle`` 0.9662, as before.
-Its first form failed static timing by 130.5 ps on the synthesized netlist
-(ideal clocks); the eviction decision and the evicted word were then made
-registers, after which every path from or to the store had at least +72 ps.
+Receive rate with connections in turn
+-------------------------------------
 
-The testbench runs 17 tests in the sign-off command's twelve runs
-(``+test=a,b`` runs tests in turn, each from a fresh reset). Its burst-end
-check had to allow a burst that ends on a host word inside a receive beat
-where the rest of the word is held. A first rule, which took a full receive
-FIFO to mean that a run goes on, failed ``random`` seed 7 in the sign-off
-command's coverage build (random initial state): a one-cycle gap in the FIFO
-reads had ended the run, as the design intends. The rule now judges only
-beats with 40 beats of one PDU before them and nothing at the ports that can
-have held placement up. That costs the check most of its power against an
-early burst close: a copy of the RTL that closes bursts at two words instead
-of three fails 1 of the twelve runs, against 6 with the first rule.
+A connection's run that stops inside a C2HData's data leaves a partial last
+host word. Release 1.1 writes it at the change of connection, and the
+connection's next run writes the rest of the word in a W beat of its own, so
+a run of *n* beats of unaligned payload takes *n* + 1 W beats. The W channel
+carries one beat a cycle, so receive reads *n* / (*n* + 1) beat per cycle at
+best with connections in turn.
+
+Commit 80d8e06 kept such a word in a store of 16 entries and merged it into
+the connection's next run, and 1b1fc51 repaired the completion marks behind
+it. ``interleave_rate`` (2 and 16 connections) then read 1.0000. The store
+took synthesis from 137,939 cells and 27,981 um2 to 170,971 cells and
+32,668 um2, over the size ceiling (150,000 cells) and, through the outline
+at 53%, the die from 59,243 to 69,131 um2, over the goal of 59,500. It also
+covered no more connections than it had entries, and every completion
+stopped placement for a cycle per held word, since a completion waits for all
+payload ahead of it. Three tests added in 14c2c52 measure the cases that the
+store left out, over 20,000 cycles with the net side faster than the core
+(*Asity-NTO testbench*, Runs), against a floor of 0.999:
+
+.. list-table:: Receive rate with connections in turn, lowest case of each test (four-state simulator)
+   :header-rows: 1
+
+   * - test
+     - cases
+     - store of 16 (1b1fc51)
+     - no store (d34ecce)
+   * - ``interleave_rate``
+     - 2 and 16 connections in turn, segments of 33 to 1,460 and of 1,440 bytes
+     - 1.0000
+     - 0.9832
+   * - ``turn_short``
+     - 64-byte segments of 8,000-byte PDUs, 64 and 256 connections at random
+     - 0.6978 (0.7372 on 64)
+     - 0.6749 (0.6831 on 256)
+   * - ``turn_wide``
+     - segments of 33 to 1,460 bytes, 32 and 256 connections in turn
+     - 0.9889 (0.9976 on 32)
+     - 0.9812 (0.9868 on 256)
+   * - ``turn_cpl``
+     - 16 connections, a CapsuleResp after each PDU, 1,440- and 64-byte segments
+     - 0.8232 (0.9799 on 1,440)
+     - 0.6877 (0.9916 on 1,440)
+
+With 1,440-byte segments and completions the store read 0.980 where release
+1.1's placement reads 0.992. The store breaks two limits and is slower than
+release 1.1 in one case, so d34ecce takes it out, and placement is release
+1.1's again with the other repairs kept. The four tests fail on that RTL and
+stay in the testbench as listed misses.
+
+One beat per cycle in every case needs a partial word of up to 31 bytes kept
+for each of the 256 connections until its next run, which is 7.9 KB. In
+registers that is about 64,000 flops, far over both limits, and the 16-entry
+store alone cost 33,000 cells. The die-area goal leaves about 130 um2 of
+cell area over this netlist. The one memory with a word for each connection,
+the 256x256 slot RAM of delineation, already holds each connection's last 28
+stream bytes and is read or written in every cycle of two-beat runs on
+connections in turn, so it has no port time left, and carrying its bytes from
+delineation to placement's word assembly would take a register of 248 bits in
+every stage between them. A store there would also break two rules of the
+interface: completions wait for all payload ahead of them, and overlapping
+buffers are written in receive order. No mend within the limits was found,
+and the interface's list of cases that read fewer now gives these rates.
+
+With the store, the testbench's burst-end check had let a burst end on a
+host word inside a receive beat where the run might stop, which cost most of
+its power: a copy of the RTL that closed bursts at two words instead of three
+failed 1 of the twelve sets. Without held words that allowance is gone
+(14c2c52), and a copy whose bursts close at every 64-byte boundary fails all
+twelve sets at the burst-end check.
 
 Layouts
 -------
@@ -106,6 +161,7 @@ L1     53df94c   +5.6 ps             +0.4 ps    52         0         306.5 x 193
 L2     80d8e06   +14.0 ps            +7.6 ps    172        0         330.9 x 209.0 um
 L3     1b1fc51   +13.9 ps            +8.4 ps    42         0         330.8 x 209.0 um
 L4     1b1fc51   -0.5 ps             +7.8 ps    97         0         330.8 x 209.0 um
+L5     d34ecce   +8.1 ps             +5.6 ps    79         0         306.5 x 193.3 um
 =====  ========  ==================  =========  =========  ========  ===================
 
 L1 is the repaired RTL without the store of held words, laid out while the
@@ -115,7 +171,9 @@ the record run's activity check led to (below). L1 to L3 each ran ``make
 gds`` from synthesis with release 1.0's flow unchanged (four threads). L4
 is L3's RTL with the flow of dcf19d2, which moves every clock-path cell to
 SLVT (as trial T1, below); it ran from the floorplan on, with four threads,
-and repeats T1's figures. The slack is the
+and repeats T1's figures. L5 is the RTL without the store (d34ecce) with
+L4's flow, from synthesis on, with four threads; its outline is release
+1.0's again. The slack is the
 flow's own figure after its ECO stage; overflow is the global router's count
 at its end.
 
@@ -265,7 +323,7 @@ at FF +7.9 ps. Its ``clocks`` check was stopped unfinished to free the
 machine, and no other check ran on T1, so T1's insertion on sign-off's
 parasitics is not known. A full sign-off run takes about two and a half
 hours on this machine. Its flow change is on the main line since commit
-dcf19d2, and layout L4 is built with it (below).
+dcf19d2, and layouts L4 and L5 are built with it (below).
 
 The record run on L4
 --------------------
@@ -342,6 +400,75 @@ worst slack +28.8 ps, TNS 0).
 
 No ``--release`` run was made: the command's release bars allow nothing
 open, and the size ceiling and the die goal are open.
+
+The record run on L5
+--------------------
+
+L5 is the layout of release 1.2. ``make signoff SIGNOFF_JOBS=8`` ran in the
+working copy at commit 5169e4c (the RTL of d34ecce, the testbench of
+14c2c52, the flow of dcf19d2), with every stage up to date, from 22:43 to
+00:03 (1 h 20 min, against 2 h 23 min for the run on L4). The command ended with::
+
+  SIGNOFF OPEN asity_nto (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four open items are the rows of ``signoff/pending``, and all come from
+the third bench set, whose four receive-rate tests fail (10 errors, each a
+rate below its floor; ``minpdu`` in the same set passes). That set fails on
+the RTL (bench 16 of 17) and on both netlists from all four starts (gatesim
+22 of 24), and the coverage and mutant groups stop at it with an error, so
+neither coverage nor mutants is measured on this RTL. Every other check
+passed: size (137,140 cells with buffers and ties aside, ceiling 150,000),
+goals (die 59,243 um2 against 59,500, one beat per cycle on the workload),
+power 4 of 4 (210.1 mW at TT), ir 2 of 2 (1.53% on VDD, 1.50% on VSS), slack
+48 of 48, equiv 6 of 6, crossings 6 of 6, lvs, drc, routing, clocks, sdc,
+exceptions, constrained and rtl. The run wrote its figures to
+``runs/signoff.csv`` (commit fa6945e); the lines of its log, the worst
+paths and the project's summary lines are in ``runs/signoff_l5.txt``. The
+figures that the third set printed (``cpl_per_cycle``,
+``interleave_rx_beats_per_cycle``) are not in the record, since the command
+takes no figure from a failing run.
+
+Timing at SS in ``func``: ``core_clk`` +20.6 ps (from ``host_cpl_ready`` to
+``u_place/u_cpl/status_q[0]``), ``cfg_clk`` +183.4 ps, ``net_clk`` +156.3
+ps, the reset pins' 940 ps bound +49.7 ps; worst setup at TT +144.0 ps and
+at FF +202.5 ps. Hold at FF +6.0 ps in ``func`` (into the write enable of a
+connection-state bank) and +3.7 ps in ``shift`` (``scan_in[5]`` to its first
+flop), +16.6 and +14.1 ps at TT, +28.0 ps at SS.
+
+Project reports on the run's parasitics: the hold report is met in every
+class (``runs/hold_summary.rpt``, run L5), with 8,280 hold buffers, 696.0
+um2 or 2.97% of the standard-cell area, SLVT 1.81% of cells (2,874, of
+which the clock-path swap made 683) and 55.5% utilization; scan shift
+passed on 16 chains of 1,826; the four-state reset check, the latency check
+(11 to 12 core cycles from the FIFO read, 13 and 2 C2HData judged in
+``workload`` and ``mss``) and the reset path check passed. The clock report
+meets every target:
+
+=========  ======  =====================  ======  =========  ======  ==========
+clock      corner  insertion (ps)         skew    port regs  spread  result
+=========  ======  =====================  ======  =========  ======  ==========
+core_clk   SS      290.5 to 313.8         23.3    1,905      14.2    met
+cfg_clk    SS      309.0 to 316.4         7.4     95         1.2     met
+net_clk    SS      199.6 to 232.1         32.5    1,236      27.6    met
+core_clk   TT      229.8 to 252.3         22.5    1,905      10.4    met
+net_clk    TT      154.5 to 183.4         28.8    1,236      24.7    met
+core_clk   FF      198.4 to 220.8         22.4    1,905      8.6     met
+net_clk    FF      129.5 to 157.1         27.6    1,236      23.3    met
+=========  ======  =====================  ======  =========  ======  ==========
+
+``core_clk`` runs 103.6 ps from the pin to the first branch and 210.2 ps
+below it at SS (L4: 113.4 and 208.7).
+
+The placement check failed on L5's placement: the repair had sized chain
+15's lockup latch from DLLx1 to DLLx2, and the check took only the
+configured size as a lockup latch, so it lost the chain there ("chain 15 has
+0 ways on after 602 flops"). The routed chains are whole, as the scan shift
+simulation shows. Commit 43b781d lets the check take any size of the latch;
+it then passes on L5 (``func`` worst slack +43.0 ps, TNS 0) and still fails
+with the latch swapped for a positive latch.
+
+No ``--release`` run was made: the command's release bars allow nothing
+open, and four checks are open.
 
 Trial T2: clock gates from synthesis
 ------------------------------------
