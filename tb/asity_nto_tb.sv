@@ -3578,13 +3578,10 @@ module asity_nto_tb;
       check_counters();
     endtask
 
-    // Receive rate with many connections in turn, in the three traffic patterns of the interface's
-    // Throughput and latency section that a run of two beats or more must still read at one beat per
-    // cycle: 64-byte segments of connections picked at random, segments of 33 to 1,460 bytes on up to
-    // 256 connections, and PDUs each followed by a CapsuleResp whose CID has no context. Consecutive
-    // segments come from connections of opposite CID parity, so no two C2HData headers on one
-    // context bank come within two cycles. The net side is faster than the core, so the receive FIFO
-    // never runs empty in the window of 20,000 cycles.
+    // Receive rate with many connections in turn, against the requirements' one beat per cycle.
+    // Consecutive segments come from connections of opposite CID parity, so no two C2HData headers on
+    // one context bank come within two cycles. The net side is faster than the core, so the receive
+    // FIFO never runs empty in the window of 20,000 cycles.
     task automatic turn_case(string label, int count, int first_cid, int seg_min, int seg_max, int pdu_min,
                              int pdu_max, bit random_order, bit capsules, int total, inout real lowest);
       int sent = 0;
