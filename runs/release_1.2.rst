@@ -428,6 +428,15 @@ figures that the third set printed (``cpl_per_cycle``,
 ``interleave_rx_beats_per_cycle``) are not in the record, since the command
 takes no figure from a failing run.
 
+To see what the coverage and mutant groups would find on this RTL, the same
+command ran them (``--only lock,design,bench,coverage,mutants``, eight jobs)
+on a scratch copy of commit 012734a whose third bench set holds ``minpdu``
+alone, so that every run passes. Lines 99.80% (2,002 of 2,006) and branches
+99.51% (813 of 817) are covered, and 28 of 30 mutants and 19 of 20 in
+control logic are caught, with survivors 10, 19 and 95, as on L4. The copy
+is not the release, its pending rows then fail as having nothing under them,
+and it counts for no sign-off item.
+
 Timing at SS in ``func``: ``core_clk`` +20.6 ps (from ``host_cpl_ready`` to
 ``u_place/u_cpl/status_q[0]``), ``cfg_clk`` +183.4 ps, ``net_clk`` +156.3
 ps, the reset pins' 940 ps bound +49.7 ps; worst setup at TT +144.0 ps and
