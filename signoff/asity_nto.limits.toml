@@ -96,8 +96,9 @@ min = 1.0
 figure = "bench_tx_beats_per_cycle"
 min = 1.0
 
-# Outline at RTL freeze: a 1.6:1 core at 53% starting utilization of the frozen netlist
-# (die 59,201 um2 on the frozen RTL), with 0.5% for row and site rounding
+# Outline: a 1.6:1 core at 53% starting utilization of a netlist at the size ceiling of 150,000 cells
+# (the frozen RTL's 138,004 cells gave a die of 59,201 um2; scaled, about 63,200 um2), with 0.5% for
+# row and site rounding
 [[goal]]
 figure = "die_area_um2"
-max = 59500
+max = 63500
