@@ -68,6 +68,12 @@ package nto_ref_model;
   localparam int PH_DATA  = 3;
   localparam int PH_DDGST = 4;
 
+  // Kinds of older byte values
+  localparam bit [1:0] OLDER_PLAIN = 2'd0;
+  localparam bit [1:0] OLDER_HELD  = 2'd1;
+  localparam bit [1:0] OLDER_LOST  = 2'd2;
+  localparam bit [1:0] OLDER_TAKEN = 2'd3;
+
   function automatic string counter_name(int index);
     string names[COUNTERS] = '{"RX_BEATS", "RX_BUSY", "RX_PDUS", "RX_HDGST_ERR", "RX_DDGST_ERR",
                                "RX_PDU_ERR", "RX_DROPPED", "AXI_BURSTS", "AXI_WRITE_ERR", "CPL_COUNT",
@@ -183,6 +189,7 @@ package nto_ref_model;
     bit              place_ok[CONNECTIONS];
     longint unsigned place_addr[CONNECTIONS];
     int              pdu_cid[CONNECTIONS];
+    longint unsigned pdu_first[CONNECTIONS];
     c2h_start        open_start[CONNECTIONS];
     bit              beat_placed;
     longint unsigned beat_last_addr;
@@ -206,12 +213,33 @@ package nto_ref_model;
     bit [31:0][15:0] line_cid[longint unsigned];
     longint     pending_bytes;
 
-    // Older values of bytes placed again before they were written, oldest first
+    // Older values of bytes placed again before they were written, oldest first.
+    // A held value may still be written after the newer ones, and is taken as
+    // written once the newest is. A lost value is a held byte whose connection
+    // closed or was reset.
     typedef struct packed {
       bit [15:0] cid;
       u8         value;
+      bit [1:0]  kind;
+      bit [7:0]  conn;
     } older_t;
     older_t     byte_older[longint unsigned][$];
+
+    // Runs of beats and held words. When a run ends inside a C2HData's data,
+    // the unwritten bytes of its partial last line may be held until the
+    // connection's next beat. held_mask marks them per connection, line_lost
+    // the bytes that a close or reset left unwritten, and line_was_held every
+    // line that was ever held.
+    int              run_conn;
+    int              run_beats;
+    longint unsigned held_line[CONNECTIONS];
+    bit [31:0]       held_mask[CONNECTIONS];
+    longint          held_total;
+    longint          lost_total;
+    bit [31:0]       line_held[longint unsigned];
+    bit [31:0]       line_lost[longint unsigned];
+    bit [31:0][7:0]  line_holder[longint unsigned];
+    bit              line_was_held[longint unsigned];
 
     // Where a write burst may end early: a PDU's last data byte, the last data
     // byte of a PDU in a receive beat, and a PDU's first data byte
@@ -251,6 +279,10 @@ package nto_ref_model;
         ctx_write_err[i] = 0;
       end
       placed_total = 0;
+      held_total = 0;
+      lost_total = 0;
+      run_conn = -1;
+      run_beats = 0;
     endfunction
 
     function void reset_transmit_state();
@@ -277,6 +309,8 @@ package nto_ref_model;
       foreach (line_expect[line]) begin
         line_expect[line] &= line_written[line];
         line_optional[line] &= line_written[line];
+        line_held[line] = '0;
+        line_lost[line] = '0;
       end
       byte_older.delete();
     endfunction
@@ -293,7 +327,13 @@ package nto_ref_model;
       foreach (line_expect[line]) begin
         line_optional[line] |= line_expect[line] & ~line_written[line];
         line_beat_end[line] |= line_expect[line] & ~line_written[line];
+        line_held[line] = '0;
+        line_lost[line] = '0;
       end
+      foreach (byte_older[addr])
+        for (int i = 0; i < byte_older[addr].size(); i++)
+          if (byte_older[addr][i].kind == OLDER_LOST)
+            byte_older[addr][i].kind = OLDER_PLAIN;
       pending_bytes = 0;
     endfunction
 
@@ -327,10 +367,108 @@ package nto_ref_model;
     // Receive
 
     function void restart(int c);
+      drop_word(c);
       phase[c] = PH_HEAD;
       head_count[c] = 0;
       open_report[c] = null;
       open_start[c] = null;
+    endfunction
+
+    // Held words
+
+    // End of a run
+    function void next_run(int c);
+      if (c == run_conn) begin
+        run_beats++;
+        return;
+      end
+      if (run_conn >= 0 && run_beats >= 2)
+        hold_word(run_conn);
+      run_conn = c;
+      run_beats = 1;
+    endfunction
+
+    // Possibly held bytes at a run's end. Older values of the same PDU that
+    // the line held before and that later payload covered stay held with it.
+    function void hold_word(int c);
+      longint unsigned line = place_addr[c] >> 5;
+      int              stop = place_addr[c][4:0];
+      if (!conn_open[c] || phase[c] != PH_DATA || !place_ok[c] || stop == 0 || (pdu_first[c] >> 5) == line)
+        return;
+      release_word(c);
+      held_line[c] = line;
+      for (int lane = 0; lane < stop; lane++) begin
+        longint unsigned addr = (line << 5) + lane;
+        if (line_cid[line][lane] == 16'(pdu_cid[c]) && !line_written[line][lane] && !line_optional[line][lane]) begin
+          line_optional[line][lane] = 1;
+          line_held[line][lane] = 1;
+          line_holder[line][lane] = 8'(c);
+          held_mask[c][lane] = 1;
+          pending_bytes--;
+        end else if (byte_older.exists(addr)) begin
+          for (int i = 0; i < byte_older[addr].size(); i++)
+            if (byte_older[addr][i].kind == OLDER_HELD && byte_older[addr][i].conn == c &&
+                byte_older[addr][i].cid == 16'(pdu_cid[c]))
+              held_mask[c][lane] = 1;
+        end
+      end
+      held_total += $countones(held_mask[c]);
+      if (held_mask[c] != 0)
+        line_was_held[line] = 1;
+    endfunction
+
+    // Held bytes due again
+    function void release_word(int c);
+      longint unsigned line = held_line[c];
+      if (held_mask[c] == 0)
+        return;
+      for (int lane = 0; lane < 32; lane++)
+        if (held_mask[c][lane] && line_held[line][lane] && line_holder[line][lane] == c) begin
+          line_held[line][lane] = 0;
+          line_optional[line][lane] = 0;
+          pending_bytes++;
+        end
+      held_total -= $countones(held_mask[c]);
+      held_mask[c] = '0;
+    endfunction
+
+    // Held bytes lost to a close or reset
+    function void drop_word(int c);
+      longint unsigned line = held_line[c];
+      if (held_mask[c] == 0)
+        return;
+      for (int lane = 0; lane < 32; lane++) begin
+        longint unsigned addr = (line << 5) + lane;
+        if (!held_mask[c][lane])
+          continue;
+        lost_total++;
+        if (line_held[line][lane] && line_holder[line][lane] == c) begin
+          line_held[line][lane] = 0;
+          line_lost[line][lane] = 1;
+        end else if (byte_older.exists(addr)) begin
+          for (int i = byte_older[addr].size() - 1; i >= 0; i--)
+            if (byte_older[addr][i].kind == OLDER_HELD && byte_older[addr][i].conn == c &&
+                byte_older[addr][i].cid == 16'(pdu_cid[c])) begin
+              byte_older[addr][i].kind = OLDER_LOST;
+              break;
+            end
+        end
+      end
+      held_total -= $countones(held_mask[c]);
+      held_mask[c] = '0;
+    endfunction
+
+    // Held byte written or passed over
+    function void unhold(int c, longint unsigned line, int lane);
+      if (held_mask[c][lane] && held_line[c] == line) begin
+        held_mask[c][lane] = 0;
+        held_total--;
+      end
+    endfunction
+
+    // Bytes a completion of connection c need not wait for
+    function longint held_elsewhere(int c);
+      return held_total - $countones(held_mask[c]) + lost_total;
     endfunction
 
     function int field16(int c, int at);
@@ -376,7 +514,7 @@ package nto_ref_model;
       entry.cid = cid;
       entry.lo = lo;
       entry.hi = hi;
-      entry.need = (status == ST_SUCCESS) ? placed_total : pdu_need[c];
+      entry.need = (status == ST_SUCCESS) ? placed_total - held_elsewhere(c) : pdu_need[c];
       cpl_q.push_back(entry);
       if (hi == NEVER)
         open_report[c] = entry;
@@ -389,10 +527,12 @@ package nto_ref_model;
 
     function void rx_beat(int c, bit [255:0] data, int bytes, int seq);
       count(C_RX_BEATS);
+      next_run(c);
       if (!conn_open[c]) begin
         count(C_RX_DROPPED);
         return;
       end
+      release_word(c);
       beat_placed = 0;
       for (int i = 0; i < bytes; i++) begin
         if (!conn_open[c])
@@ -407,7 +547,7 @@ package nto_ref_model;
       case (phase[c])
         PH_HEAD: begin
           if (head_count[c] == 0)
-            pdu_need[c] = placed_total;
+            pdu_need[c] = placed_total - held_elsewhere(c);
           head[c][head_count[c]] = value;
           if (head_count[c] == 7) begin
             seq7[c] = seq;
@@ -568,6 +708,7 @@ package nto_ref_model;
             push_cpl(c, ST_CTX_ERR, head_bytes(c, 8), -1, seq, seq);
           end else begin
             place_addr[c] = ctx_addr[cid] + datao;
+            pdu_first[c] = place_addr[c];
             open_start[c] = new;
             open_start[c].conn = c;
             open_start[c].head_seq = seq;
@@ -609,10 +750,14 @@ package nto_ref_model;
         line_beat_end[line] = '0;
         line_pdu_first[line] = '0;
         line_cid[line] = '0;
+        line_held[line] = '0;
+        line_lost[line] = '0;
+        line_holder[line] = '0;
       end
-      if (line_expect[line][lane]) begin
-        if (!line_written[line][lane])
-          byte_older[addr].push_back('{line_cid[line][lane], line_data[line][8*lane +: 8]});
+      if (line_expect[line][lane] && !line_written[line][lane]) begin
+        bit [1:0] kind = line_held[line][lane] ? OLDER_HELD : line_lost[line][lane] ? OLDER_LOST : OLDER_PLAIN;
+        byte_older[addr].push_back('{line_cid[line][lane], line_data[line][8*lane +: 8], kind,
+                                     line_holder[line][lane]});
       end
       if (!(line_expect[line][lane] && !line_optional[line][lane] && !line_written[line][lane]))
         pending_bytes++;
@@ -620,7 +765,42 @@ package nto_ref_model;
       line_expect[line][lane] = 1;
       line_optional[line][lane] = 0;
       line_written[line][lane] = 0;
+      line_held[line][lane] = 0;
+      line_lost[line][lane] = 0;
       line_cid[line][lane] = 16'(cid);
+    endfunction
+
+    // Takes the written older value at index taken, or none past the end when
+    // the newest is written, and drops the values ahead of it that can no
+    // longer be written. Held values stay, since their order is free, and the
+    // newest value counts them. Returns the count of values passed.
+    function int pass_older(longint unsigned addr, int taken);
+      older_t kept[$];
+      int     passed = 0;
+      if (!byte_older.exists(addr))
+        return 0;
+      for (int i = 0; i < byte_older[addr].size(); i++) begin
+        older_t entry = byte_older[addr][i];
+        if (i == taken)
+          continue;
+        if (i < taken && entry.kind inside {OLDER_PLAIN, OLDER_LOST}) begin
+          passed++;
+          if (entry.kind == OLDER_LOST)
+            lost_total--;
+          continue;
+        end
+        if (taken == NEVER && entry.kind == OLDER_HELD) begin
+          passed++;
+          unhold(entry.conn, addr >> 5, addr[4:0]);
+          entry.kind = OLDER_TAKEN;
+        end
+        kept.push_back(entry);
+      end
+      if (kept.size() == 0)
+        byte_older.delete(addr);
+      else
+        byte_older[addr] = kept;
+      return passed;
     endfunction
 
     // Checks one write beat and returns an empty string or the fault. A byte
@@ -628,6 +808,7 @@ package nto_ref_model;
     // the newer one must then follow, so memory ends as in receive order.
     // Older values that are passed over are never written, so they count as
     // written bytes of this beat, which keeps the completions' byte counts.
+    // A held older value may come before or after the newer ones.
     function string check_write(longint unsigned line, bit [255:0] data, bit [31:0] strobes,
                                 output int cid, output int bytes);
       bit [31:0] latest = '0;
@@ -646,25 +827,35 @@ package nto_ref_model;
           continue;
         if (!line_expect[line][lane])
           return $sformatf("write to 0x%0h (lane %0d) where no payload is due", addr, lane);
-        if (line_written[line][lane])
-          return $sformatf("second write to 0x%0h", addr);
-        if (value == line_data[line][8*lane +: 8]) begin
+        if (!line_written[line][lane] && value == line_data[line][8*lane +: 8]) begin
           latest[lane] = 1;
           owner = line_cid[line][lane];
-          if (byte_older.exists(addr))
-            bytes += byte_older[addr].size();
-          byte_older.delete(addr);
+          if (line_held[line][lane])
+            unhold(line_holder[line][lane], line, lane);
+          if (line_lost[line][lane])
+            lost_total--;
+          line_held[line][lane] = 0;
+          line_lost[line][lane] = 0;
+          bytes += pass_older(addr, NEVER);
         end else begin
+          older_t entry;
           if (byte_older.exists(addr))
             foreach (byte_older[addr][i])
               if (older < 0 && byte_older[addr][i].value == value)
                 older = i;
+          if (older < 0 && line_written[line][lane])
+            return $sformatf("second write to 0x%0h", addr);
           if (older < 0)
             return $sformatf("write to 0x%0h wrote %02h, expected %02h", addr, value, line_data[line][8*lane +: 8]);
-          owner = byte_older[addr][older].cid;
-          bytes += older;
-          for (int i = 0; i <= older; i++)
-            void'(byte_older[addr].pop_front());
+          entry = byte_older[addr][older];
+          owner = entry.cid;
+          if (entry.kind == OLDER_HELD)
+            unhold(entry.conn, line, lane);
+          if (entry.kind == OLDER_LOST)
+            lost_total--;
+          if (entry.kind == OLDER_TAKEN)
+            bytes--;
+          bytes += pass_older(addr, older);
         end
         if (cid >= 0 && owner != cid)
           return $sformatf("write to 0x%0h carries payload of commands %0d and %0d", line << 5, cid, owner);
