@@ -748,7 +748,8 @@ module asity_nto_tb;
     // A burst of fewer than four beats ends at a 128-byte boundary, at its PDU's
     // last data byte, or where its PDU's data in a receive beat ends (the
     // connection changes or its run stops). A PDU's first burst may also close
-    // after its first word, which the receive latency needs.
+    // after its first word, which the receive latency needs, and a run's burst
+    // may close on the last full word before a line it may hold.
     function automatic void check_burst_end(burst_t burst);
       longint unsigned line;
       int              lane;
@@ -760,7 +761,9 @@ module asity_nto_tb;
       lane = burst.last_byte % 32;
       if (model.line_pdu_end[line][lane] || model.line_beat_end[line][lane])
         return;
-      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary",
+      if (lane == 31 && model.line_was_held.exists(line + 1))
+        return;
+      fail($sformatf("burst at 0x%0h of %0d beats ends at byte 0x%0h, inside its PDU's data and inside a receive beat, short of a 128-byte boundary and not before a held word",
                      burst.addr, burst.len + 1, burst.last_byte));
     endfunction
 
