@@ -175,7 +175,10 @@ Host write master (``core_clk``)
 
 The master uses one AXI ID (the fabric sees ID 0), so write responses return in
 the order of the bursts. Bursts never cross a 128-byte address boundary, so a
-burst has at most four beats. A burst carries payload of one C2HData PDU only.
+burst has at most four beats. A burst carries payload of one command only. When
+a command's next C2HData goes on at the host address where the last one ended,
+in the same run of its connection, the host word where they meet carries
+payload of both.
 
 Three rules order the channels:
 
@@ -192,10 +195,22 @@ Three rules order the channels:
   accepted, B not yet received); the receive side waits for a B before
   issuing a seventeenth.
 
+A connection's run of beats ends where the next beat read from the receive
+FIFO belongs to another connection. When a run of two beats or more ends inside
+a C2HData's data, its partial last host word can be held: those bytes (1 to 31,
+from the start of the word) are not written in the run, and the connection's
+next run writes them in the same W beat as its own first bytes of that word. A
+held word never holds the PDU's first data byte. Held bytes are written only
+when the connection's stream goes on with that PDU's data, so a reset, a closed
+connection or a dropped PDU leaves them unwritten, and the PDU is then
+incomplete. A burst can therefore also end at the last full word before a held
+word.
+
 Where two commands' buffers overlap, the payload later in the receive stream
-is written last, since bursts leave on one ID in receive order. A partial host
-word at the end of a connection's run is written in that run, and the
-connection's next run writes the rest of the word in a W beat of its own.
+is written last, since bursts leave on one ID in receive order. The exception
+is a held word, which is written in its connection's next run: where it meets
+later payload of another command on a host address, the order of the two
+writes is free.
 
 Payload placement is described under `Placement`_.
 
@@ -380,7 +395,9 @@ independent of each other.
 
 An entry is presented on ``host_cpl`` only after the B responses have been
 received for every burst that carries payload ahead of the PDU that caused the
-entry in the receive stream, payload earlier in the same beat included. A completion therefore never
+entry in the receive stream, payload earlier in the same beat included. Bytes
+that are held for another connection's next run at that point of the stream
+(as described for the host write master) are not waited for. A completion therefore never
 reaches the host before the data it covers is written, and a write error of the
 command is reported in its own completion (status 9 or 10). R2Ts are not held
 back by writes. While an entry waits to leave, placement closes at most 48
@@ -815,15 +832,11 @@ Throughput and latency
 
 Receive reads one beat per core cycle from the receive FIFO while the FIFO
 holds a beat and no host port back-pressures, when the beats come in runs of
-two beats or more of one connection and a run that stops inside a C2HData's
-data stops at the end of a host word. These cases read fewer:
+two beats or more, also with the runs of many connections in turn at
+unaligned host addresses. These cases read fewer:
 
-- a run that stops inside a C2HData's data with a partial host word writes
-  that word, and the connection's next run writes the rest of it again, so a
-  run of *n* beats of unaligned payload takes *n* + 1 W beats and is read at
-  up to *n* / (*n* + 1) beat per cycle. The table below gives the rates that
-  the testbench measures with connections in turn;
-- runs of one beat on alternating connections can fall to half rate;
+- runs of one beat on alternating connections can fall to half rate, since a
+  run of one beat writes its partial host word rather than hold it;
 - completions leave at one per cycle, so a beat that ends two CapsuleResps
   needs two cycles of the completion port, and a burst of minimum-size
   CapsuleResps drains at 0.75 beat per cycle;
@@ -844,29 +857,22 @@ data stops at the end of a host word. These cases read fewer:
      - beats per cycle
    * - 64-byte segments (runs of two beats) of 8,000-byte C2HData, connections at random
      - 64, 256
-     - 0.67 to 0.69
+     - 1.00
    * - segments of 33 to 1,460 bytes of 1,000- to 8,000-byte C2HData, in turn
      - 2, 16, 32, 256
-     - 0.98 to 0.99
+     - 1.00
    * - 1,440-byte segments of C2HData, in turn
      - 2, 16
-     - 0.98 to 0.99
-   * - 1,000- to 2,000-byte C2HData each followed by a CapsuleResp, 1,440-byte segments
+     - 1.00
+   * - 1,000- to 2,000-byte C2HData each followed by a CapsuleResp, in 1,440-byte and in 64-byte segments
      - 16
-     - 0.99
-   * - the same in 64-byte segments
-     - 16
-     - 0.68 to 0.69
+     - 1.00
 
 The rates come from the testbench's ``interleave_rate``, ``turn_short``,
-``turn_wide`` and ``turn_cpl`` runs (*Asity-NTO testbench*, Runs) in the
-four-state and the two-state simulator. They fall short of the one beat per
-cycle that the requirements ask for. Runs of two beats on connections in turn
-also fall below the line rate.
+``turn_wide`` and ``turn_cpl`` runs (*Asity-NTO testbench*, Runs).
 
 At line rate the TCP engine delivers at most 0.735 beat per core cycle. A burst
-of minimum-size CapsuleResps keeps up with it. Runs of two beats of unaligned
-payload on connections in turn, runs of one beat on alternating
+of minimum-size CapsuleResps keeps up with it. Runs of one beat on alternating
 connections, C2HData PDUs of fewer than 2.8 beats (89 bytes) on one bank and
 one-beat C2HData PDUs on alternating banks can throttle the line. One
 extractor would throttle it with minimum-size PDUs, which is why

@@ -175,6 +175,8 @@ module asity_nto #(
   logic                 ev_valid;
   logic [7:0]           ev_conn;
   logic [255:0]         ev_data;
+  logic [247:0]         ev_prev;
+  logic [4:0]           ev_saved;
   logic [1:0]           ev_hdr_valid;
   logic [1:0][191:0]    ev_hdr;
   logic [1:0][1:0]      ev_hdr_status;
@@ -218,6 +220,8 @@ module asity_nto #(
     .ev_valid         (ev_valid),
     .ev_conn          (ev_conn),
     .ev_data          (ev_data),
+    .ev_prev          (ev_prev),
+    .ev_saved         (ev_saved),
     .ev_hdr_valid     (ev_hdr_valid),
     .ev_hdr           (ev_hdr),
     .ev_hdr_status    (ev_hdr_status),
@@ -271,6 +275,8 @@ module asity_nto #(
     .ev_valid              (ev_valid),
     .ev_conn               (ev_conn),
     .ev_data               (ev_data),
+    .ev_prev               (ev_prev),
+    .ev_saved              (ev_saved),
     .ev_hdr_valid          (ev_hdr_valid),
     .ev_hdr                (ev_hdr),
     .ev_hdr_status         (ev_hdr_status),

@@ -1,6 +1,7 @@
 // Receive delineation. Beats are read from the receive FIFO at one a cycle, and each connection's
-// parse state (state banks) and last 28 stream bytes (slot RAM) are bypassed by the newest copy still
-// in the pipeline. A one-cycle boundary loop finds up to two PDU starts a beat from PLEN values
+// parse state (state banks) and last 31 stream bytes (slot RAM) are bypassed by the newest copy still
+// in the pipeline. Each record carries the 31 bytes before its beat, from which placement finishes a
+// host word that the connection's last run left partial. A one-cycle boundary loop finds up to two PDU starts a beat from PLEN values
 // scanned a stage ahead; the stages behind it extract headers, check digests and format, and emit
 // one record a pass, and a beat with more events than a pass can carry is passed again from a
 // small replay queue.
@@ -37,6 +38,8 @@ module nto_delineate #(
   output logic                ev_valid,
   output logic [7:0]          ev_conn,
   output logic [255:0]        ev_data,
+  output logic [247:0]        ev_prev,
+  output logic [4:0]          ev_saved,
   output logic [1:0]          ev_hdr_valid,
   output logic [1:0][191:0]   ev_hdr,
   output logic [1:0][1:0]     ev_hdr_status,
@@ -142,7 +145,8 @@ module nto_delineate #(
   logic              wbuf_drain;
   logic              wbuf_valid_q;
   logic [7:0]        wbuf_conn_q;
-  logic [223:0]      wbuf_tail_q;
+  logic [247:0]      wbuf_tail_q;
+  logic [4:0]        wbuf_good_q;
   logic              wb_slot_write;
   logic [1:0]        issue_index;
   logic              commit;
@@ -266,6 +270,7 @@ module nto_delineate #(
   logic              p1_ddgst_q;
   logic              p1_state_valid_q;
   logic              p1_slot_read_q;
+  logic              p1_tail_lost_q;
 
   always_ff @(posedge clk) begin
     p1_index_q <= issue_index;
@@ -275,6 +280,7 @@ module nto_delineate #(
     p1_ddgst_q <= replay ? queue_ddgst_q[replay_ptr_q] : head_ddgst;
     p1_state_valid_q <= head_state_valid;
     p1_slot_read_q <= slot_read;
+    p1_tail_lost_q <= tail_lost_q[head_conn];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -301,7 +307,7 @@ module nto_delineate #(
     .ce    (slot_read || wbuf_drain),
     .we    (!slot_read),
     .addr  (slot_read ? head_conn : wbuf_conn_q),
-    .wdata ({32'd0, wbuf_tail_q}),
+    .wdata ({3'd0, wbuf_good_q, wbuf_tail_q}),
     .rdata (slot_rdata)
   );
 
@@ -390,15 +396,42 @@ module nto_delineate #(
   endfunction
 
   // Tail for stage 2, chosen in stage 1. Tails are written to the slot RAM in stage 4, so only the
-  // next three stages need a bypass.
-  logic [223:0]      r2_tail_after_q;
-  logic [223:0]      r3_tail_q;
-  logic [223:0]      r4_tail_q;
+  // next three stages need a bypass. A tail keeps the last 31 stream bytes: the header scan uses
+  // the last 28, and placement takes up to 31 to finish a host word that a run left partial.
+  // Each tail also counts its last bytes that are known good, up to 31. A beat that neither writes
+  // its tail nor passes it to a beat right behind marks the stored tail lost, and a tail taken from
+  // the slot or the write buffer then counts none.
+  logic [247:0]      r2_tail_after_q;
+  logic [247:0]      r3_tail_q;
+  logic [247:0]      r4_tail_q;
   logic              tail_self_q;
-  logic [223:0]      tail_other_q;
+  logic [247:0]      tail_other_q;
+  logic [4:0]        r2_good_after_q;
+  logic [4:0]        r3_good_q;
+  logic [4:0]        r4_good_q;
+  logic [4:0]        good_other_q;
+  logic [255:0]      tail_lost_q;
 
   always_ff @(posedge clk) begin
-    logic [223:0] value;
+    logic [4:0] count;
+    logic       found;
+    count = p1_tail_lost_q ? 5'd0 : p1_slot_read_q ? slot_rdata[252:248] : wbuf_good_q;
+    found = 1'b0;
+    for (int d = 2; d <= 4; d++) begin
+      if (!found && match(live[d + 1], stale[d + 1], conn[d + 1], stale[1], conn[1])) begin
+        found = 1'b1;
+        case (d)
+          2: count = r2_good_after_q;
+          3: count = r3_good_q;
+          default: count = r4_good_q;
+        endcase
+      end
+    end
+    good_other_q <= count;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [247:0] value;
     logic         found;
     value = r1_slot_next();
     found = 1'b0;
@@ -416,13 +449,18 @@ module nto_delineate #(
     tail_other_q <= value;
   end
 
-  function automatic logic [223:0] r1_slot_next();
-    return p1_slot_read_q ? slot_rdata[223:0] : wbuf_tail_q;
+  function automatic logic [247:0] r1_slot_next();
+    return p1_slot_read_q ? slot_rdata[247:0] : wbuf_tail_q;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
   // Stage 2: join the tail, scan every start position
 
+  logic [247:0]      tail_full_before;
+  logic [247:0]      tail_full_after;
+  logic [4:0]        good_before;
+  logic [5:0]        good_sum;
+  logic [4:0]        good_after;
   logic [223:0]      tail_before;
   logic [223:0]      tail_after;
   logic [39:0]       scan_c2h;
@@ -436,8 +474,13 @@ module nto_delineate #(
   logic [39:0]       scan_plen_large;
   logic [39:0]       scan_ends;
 
-  assign tail_before = tail_self_q ? r2_tail_after_q : tail_other_q;
-  assign tail_after = 224'({r1_data_q, tail_before} >> {r1_bytes_q, 3'd0});
+  assign tail_full_before = tail_self_q ? r2_tail_after_q : tail_other_q;
+  assign tail_full_after = 248'({r1_data_q, tail_full_before} >> {r1_bytes_q, 3'd0});
+  assign tail_before = tail_full_before[247:24];
+  assign good_before = tail_self_q ? r2_good_after_q : good_other_q;
+  assign good_sum = {1'b0, good_before} + r1_bytes_q;
+  assign good_after = (good_sum >= 6'd31) ? 5'd31 : good_sum[4:0];
+  assign tail_after = tail_full_after[247:24];
 
   nto_delineate_scan u_scan (
     .data        (r1_data_q),
@@ -461,7 +504,7 @@ module nto_delineate #(
   logic [5:0]        r2_bytes_q;
   logic              r2_hdgst_q;
   logic              r2_ddgst_q;
-  logic [223:0]      r2_tail_before_q;
+  logic [247:0]      r2_tail_before_q;
   logic [39:0]       r2_c2h_q;
   logic [39:0][20:0] r2_next_q;
   logic [39:0]       r2_stop_q;
@@ -480,8 +523,9 @@ module nto_delineate #(
     r2_bytes_q <= r1_bytes_q;
     r2_hdgst_q <= r1_hdgst_q;
     r2_ddgst_q <= r1_ddgst_q;
-    r2_tail_before_q <= tail_before;
-    r2_tail_after_q <= tail_after;
+    r2_tail_before_q <= tail_full_before;
+    r2_tail_after_q <= tail_full_after;
+    r2_good_after_q <= good_after;
     r2_c2h_q <= scan_c2h;
     r2_next_q <= scan_next;
     r2_stop_q <= scan_stop;
@@ -666,7 +710,7 @@ module nto_delineate #(
   logic [5:0]        lane_data_first;
   logic signed [6:0] lane_after_near;
 
-  assign lane_window = {64'd0, r2_data_q, r2_tail_before_q[223:160]};
+  assign lane_window = {64'd0, r2_data_q, r2_tail_before_q[247:184]};
 
   for (genvar i = 0; i < 40; i++) begin : g_lane_byte
     localparam int POSITION = (i < 32) ? i : i - 40;
@@ -756,7 +800,7 @@ module nto_delineate #(
   logic [5:0]        r3_bytes_q;
   logic              r3_hdgst_q;
   logic              r3_ddgst_q;
-  logic [223:0]      r3_tail_before_q;
+  logic [247:0]      r3_tail_before_q;
   logic              r3_overflow_q;
   logic signed [20:0] r3_replay_next_q;
   logic              r3_a_exists_q;
@@ -781,6 +825,7 @@ module nto_delineate #(
     r3_ddgst_q <= r2_ddgst_q;
     r3_tail_before_q <= r2_tail_before_q;
     r3_tail_q <= r2_tail_after_q;
+    r3_good_q <= r2_good_after_q;
     r3_overflow_q <= overflow;
     r3_replay_next_q <= replay_next;
     r3_a_exists_q <= a_exists;
@@ -805,7 +850,7 @@ module nto_delineate #(
 
   always_comb begin
     logic [479:0] window;
-    window = {r3_data_q, r3_tail_before_q};
+    window = {r3_data_q, r3_tail_before_q[247:24]};
     extracted[0] = 224'(window >> {6'(r3_header0_start_q + 7'sd28), 3'd0});
     extracted[1] = (EXTRACTORS == 2) ? 224'(r3_data_q >> {r3_header1_start_q, 3'd0}) : '0;
   end
@@ -912,6 +957,8 @@ module nto_delineate #(
   );
 
   logic [255:0]      r4_data_q;
+  logic [247:0]      r4_prev_q;
+  logic [4:0]        r4_saved_q;
   logic              r4_hdgst_q;
   logic              r4_ddgst_q;
   logic [1:0][223:0] r4_header_q;
@@ -927,6 +974,8 @@ module nto_delineate #(
 
   always_ff @(posedge clk) begin
     r4_data_q <= r3_data_q;
+    r4_prev_q <= r3_tail_before_q;
+    r4_saved_q <= wb_slot_write ? r3_good_q : 5'd0;
     r4_hdgst_q <= r3_hdgst_q;
     r4_ddgst_q <= r3_ddgst_q;
     r4_header_q <= extracted;
@@ -941,6 +990,7 @@ module nto_delineate #(
     r4_y_source_q <= r3_y_source_q;
     r4_parse_q <= parse_fixed;
     r4_tail_q <= r3_tail_q;
+    r4_good_q <= r3_good_q;
     r4_cccid_q <= r3_cccid_q;
   end
 
@@ -1020,6 +1070,8 @@ module nto_delineate #(
   end
 
   logic [255:0]      r5_data_q;
+  logic [247:0]      r5_prev_q;
+  logic [4:0]        r5_saved_q;
   logic              r5_ddgst_q;
   logic [1:0][191:0] r5_header_q;
   logic [1:0]        r5_has_digest_q;
@@ -1035,6 +1087,8 @@ module nto_delineate #(
 
   always_ff @(posedge clk) begin
     r5_data_q <= r4_data_q;
+    r5_prev_q <= r4_prev_q;
+    r5_saved_q <= r4_saved_q;
     r5_ddgst_q <= r4_ddgst_q;
     r5_header_q <= header_masked;
     r5_has_digest_q <= header_has_digest;
@@ -1134,6 +1188,8 @@ module nto_delineate #(
   always_ff @(posedge clk) begin
     ev_conn <= conn[6];
     ev_data <= r5_data_q;
+    ev_prev <= r5_prev_q;
+    ev_saved <= r5_saved_q;
     ev_hdr <= lane_header_bytes;
     for (int l = 0; l < 2; l++) begin
       ev_hdr_valid[l] <= hdr_valid[l];
@@ -1182,7 +1238,26 @@ module nto_delineate #(
   end
 
   assign state_write = live[6] && !stale[6];
-  assign wb_slot_write = live[4] && !stale[4] && parse_fixed.active && parse_fixed.pending;
+  // A tail is written where the connection's beats stop for now: after a pending header, and at the
+  // end of a run of two beats or more, whose partial host word placement may hold for the next run.
+  // A beat of the connection right behind carries the tail on through the bypass, so it writes
+  // instead, and a run of one beat writes only a pending header, which keeps such runs to one slot
+  // access a beat.
+  logic              tail_follower;
+  logic              tail_leader;
+
+  assign tail_follower = match(live[3], stale[3], conn[3], stale[4], conn[4]);
+  assign tail_leader = match(live[5], stale[5], conn[5], stale[4], conn[4]);
+  assign wb_slot_write = live[4] && !stale[4] && !tail_follower
+                         && ((parse_fixed.active && parse_fixed.pending) || tail_leader);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || net_down) begin
+      tail_lost_q <= '1;
+    end else if (live[4] && !stale[4] && !tail_follower) begin
+      tail_lost_q[conn[4]] <= !wb_slot_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || net_down) begin
@@ -1198,6 +1273,7 @@ module nto_delineate #(
     if (wb_slot_write) begin
       wbuf_conn_q <= conn[4];
       wbuf_tail_q <= r3_tail_q;
+      wbuf_good_q <= r3_good_q;
     end
   end
 

@@ -5,10 +5,12 @@
 // addresses, and S2 writes contexts back, rotates the beat onto host byte lanes, merges payload into
 // 32-byte host words, closes bursts and queues completions and R2Ts. A run of
 // payload of one connection keeps its context in a one-entry cache, so only a header or a return to
-// a connection after other connections reads a bank. A run that stops mid-PDU writes its partial
-// last word, and the connection's next run writes the rest of that word, so a run of n beats of
-// unaligned payload takes n + 1 W beats. Bursts are numbered as they close, and each completion
-// waits for the B responses of the bursts closed before it.
+// a connection after other connections reads a bank. A run that stops mid-PDU, with another
+// connection behind it, holds its partial last word: delineation keeps the connection's last 31
+// stream bytes, the next run's first record brings them back, and that run writes the word whole.
+// A partial word at a PDU's end likewise stays open for the command's next C2HData when that
+// continues at the same host address, so n beats of payload take n W beats. Bursts are numbered
+// as they close, and each completion waits for the B responses of the bursts closed before it.
 module nto_place #(
   parameter int INPUT_DEPTH = 8,
   parameter int INPUT_SKID  = 7,
@@ -26,6 +28,8 @@ module nto_place #(
   input  logic                  ev_valid,
   input  logic [7:0]            ev_conn,
   input  logic [255:0]          ev_data,
+  input  logic [247:0]          ev_prev,
+  input  logic [4:0]            ev_saved,
   input  logic [1:0]            ev_hdr_valid,
   input  logic [1:0][191:0]     ev_hdr,
   input  logic [1:0][1:0]       ev_hdr_status,
@@ -136,6 +140,8 @@ module nto_place #(
   // control decided on arrival: lane 0 continues the run, resumes after other connections, or
   // starts with its own header; which lanes read a bank
   typedef struct packed {
+    logic [119:0]     prev_high;
+    logic [4:0]       saved;
     logic [7:0]       conn;
     logic [255:0]     data;
     lane_t [1:0]      lane;
@@ -201,6 +207,8 @@ module nto_place #(
   int                           ready_in_flight;
 
   always_comb begin
+    incoming.prev_high = ev_prev[247:128];
+    incoming.saved = ev_saved;
     incoming.conn = ev_conn;
     incoming.data = ev_data;
     for (int l = 0; l < 2; l++) begin
@@ -224,6 +232,9 @@ module nto_place #(
       incoming.lane[l].flag_last = ev_hdr[l][10];
       incoming.lane[l].flag_success = ev_hdr[l][11];
       incoming.lane[l].hdr_bytes = incoming.lane[l].hdr_report ? ev_hdr[l][127:0] : ev_hdr[l][191:64];
+      if (l == 0 && !ev_hdr_valid[0]) begin
+        incoming.lane[0].hdr_bytes = ev_prev[127:0];
+      end
       incoming.lane[l].seg_valid = ev_seg_valid[l];
       incoming.lane[l].seg_first = ev_seg_first[l];
       incoming.lane[l].seg_count_m1 = 5'(ev_seg_count[l] - 6'd1);
@@ -297,6 +308,7 @@ module nto_place #(
     .head_stored(head_stored),
     .stored_data(stored_entry),
     .pop        (s0_advance),
+    .mark       (1'b0),
     .free       (input_free),
     .room       ()
   );
@@ -622,6 +634,7 @@ module nto_place #(
   logic [1:0]          s2_seg_ok_q;
   logic [1:0][63:0]    s2_addr_q;
   logic [1:0][23:0]    s2_offset_q;
+  logic [1:0][23:0]    s2_end_q;
   logic [1:0][1:0]     s2_word_low_q;
   logic [1:0][58:0]    s2_word;
   logic [1:0][4:0]     s2_low_q;
@@ -657,6 +670,21 @@ module nto_place #(
   logic                writes_done;
   logic                next_cont;
   logic [1:0]          end_run;
+
+  // connections whose partial last word is held for their next run
+  logic [255:0]        held_q;
+  logic [119:0]        s2_prev_high_q;
+  logic [4:0]          s2_saved_q;
+  logic                s2_prefill_q;
+  logic                s2_other_next;
+  logic [1:0]          hold;
+  logic                held_set;
+  logic                held_clear;
+  logic                held_lookup;
+  logic                close_open;
+  logic                keep_same;
+  logic                keep_next;
+  logic                flush_in;
 
   // write-backs: lane 0 first when both need one bank
   always_comb begin
@@ -748,6 +776,43 @@ module nto_place #(
   logic [3:0]          slot_close;
   logic [3:0][8:0]     slot_cccid;
 
+  // A held word comes back as the 31 stream bytes before the beat, which a lane 0 without a header
+  // carries in its header bytes and prev_high. They are rotated like the beat, so that they land
+  // on the host lanes below the segment's first byte.
+  logic [255:0]        prev_word;
+  logic [255:0]        prefill_data;
+  logic [31:0]         prefill_strobe;
+
+  assign prev_word = {s2_prev_high_q, s2_hdr_bytes_q[0], 8'd0};
+
+  always_comb begin
+    logic [255:0] value;
+    value = prev_word;
+    for (int k = 0; k < 5; k++) begin
+      if (s2_rotate_q[0][k]) begin
+        value = (value << (8 << k)) | (value >> (256 - (8 << k)));
+      end
+    end
+    prefill_data = value;
+    for (int i = 0; i < 32; i++) begin
+      prefill_strobe[i] = i < int'(s2_low_q[0]);
+    end
+  end
+
+  // the record in S1 belongs to another connection
+  assign s2_other_next = s1_valid_q && s1_q.conn != s2_conn_q;
+
+  // The command's next C2HData goes on at the host address where this one ends, in lane 1 or in the
+  // next record of the connection, so lane 0's partial last word stays open for it.
+  assign keep_same = s2_seg_ok_q[1] && s2_own_q[1] && s2_cccid_q[1] == s2_cccid_q[0]
+                     && s2_offset_q[1] == s2_end_q[0];
+  assign keep_next = !s2_own_q[1] && !s2_hdr_cpl_q[1] && !s2_r2t_q[1] && s1_valid_q && s1_q.conn == s2_conn_q
+                     && s1_q.own[0] && s1_q.lane[0].seg_valid && !s1_q.range_err[0] && !s1_q.bounds_bad[0]
+                     && s1_q.cccid[0] == s2_cccid_q[0] && s1_q.lane[0].hdr_bytes[55:32] == s2_end_q[0];
+
+  // a word kept open for a C2HData whose context then fails is written alone
+  assign flush_in = s2_own_q[0] && !s2_seg_ok_q[0] && asm_valid_q;
+
   for (genvar l = 0; l < 2; l++) begin : g_merge
     logic         in_valid;
     logic [58:0]  in_addr;
@@ -768,14 +833,16 @@ module nto_place #(
     logic [31:0]  rest_strobe;
     logic         rest_first;
     logic         flush_rest;
+    logic         keep;
+    logic [4:0]   held_bytes;
 
     // lane 1 continues from lane 0 when both go in one cycle
     if (l == 0) begin : g_from_register
-      assign in_valid = asm_valid_q;
-      assign in_addr = asm_addr_q;
-      assign in_data = asm_data_q;
-      assign in_strobe = asm_strobe_q;
-      assign in_first = asm_first_q;
+      assign in_valid = asm_valid_q || s2_prefill_q;
+      assign in_addr = s2_prefill_q ? s2_word[0] : asm_addr_q;
+      assign in_data = s2_prefill_q ? prefill_data : asm_data_q;
+      assign in_strobe = s2_prefill_q ? prefill_strobe : asm_strobe_q;
+      assign in_first = !s2_prefill_q && asm_first_q;
     end else begin : g_from_lane0
       assign in_valid = s2_done_q[0] ? asm_valid_q : lane_asm_out_valid[0];
       assign in_addr = s2_done_q[0] ? asm_addr_q : lane_asm_out_addr[0];
@@ -798,7 +865,7 @@ module nto_place #(
       end
 
       merged_strobe = (in_valid ? in_strobe : 32'd0) | mask_low;
-      merged_first = in_valid ? in_first : s2_own_q[l];
+      merged_first = s2_own_q[l] || (in_valid && in_first);
       for (int i = 0; i < 32; i++) begin
         merged_data[8*i +: 8] = mask_low[i] ? rotated[i] : in_data[8*i +: 8];
       end
@@ -829,21 +896,43 @@ module nto_place #(
     assign slot_low[2*l] = s2_word_low_q[l];
     assign slot_data[2*l] = merged_data;
     assign slot_strobe[2*l] = merged_strobe;
-    assign slot_close[2*l] = merged_first || (s2_exact_q[l] && end_run[l]);
+    assign slot_close[2*l] = merged_first || (s2_exact_q[l] && end_run[l]) || hold[l];
     assign slot_cccid[2*l] = s2_cccid_q[l];
+
+    // A run that stops inside the data, with the next record of another connection behind it, holds
+    // its partial last word when delineation has kept a tail for the connection's next beat whose
+    // good bytes cover the word, and the word starts at lane 0 after the PDU's first word. The next
+    // run then writes it whole.
+    assign held_bytes = last_lane[4:0] + 5'd1;
+    assign hold[l] = s2_seg_ok_q[l] && end_run[l] && !s2_seg_last_q[l] && s2_other_next && s2_saved_q != 5'd0
+                     && held_bytes <= s2_saved_q && rest_valid && !rest_first && rest_strobe[0];
+
+    if (l == 0) begin : g_keep
+      assign keep = s2_seg_ok_q[0] && s2_seg_last_q[0] && !s2_end_cpl_q[0] && rest_valid && (keep_same || keep_next);
+    end else begin : g_no_keep
+      assign keep = 1'b0;
+    end
 
     // Flush at the end of the run. A PDU's first word waits for one more record of its run at most,
     // so that the first burst is not held back by a trickle of short beats.
-    assign flush_rest = end_run[l] || (in_valid && in_first && !s2_full_q[l]);
-    assign slot_valid[2*l+1] = s2_seg_ok_q[l] && rest_valid && flush_rest;
-    assign slot_addr[2*l+1] = rest_addr;
-    assign slot_low[2*l+1] = s2_word_low_q[l] + 2'(s2_full_q[l] && !s2_exact_q[l]);
-    assign slot_data[2*l+1] = rest_data;
-    assign slot_strobe[2*l+1] = rest_strobe;
+    assign flush_rest = (end_run[l] && !hold[l] && !keep) || (in_valid && in_first && !s2_full_q[l]);
+    if (l == 0) begin : g_flush_in
+      assign slot_valid[1] = (s2_seg_ok_q[0] && rest_valid && flush_rest) || flush_in;
+      assign slot_addr[1] = flush_in ? asm_addr_q : rest_addr;
+      assign slot_low[1] = flush_in ? asm_addr_q[1:0] : s2_word_low_q[0] + 2'(s2_full_q[0] && !s2_exact_q[0]);
+      assign slot_data[1] = flush_in ? asm_data_q : rest_data;
+      assign slot_strobe[1] = flush_in ? asm_strobe_q : rest_strobe;
+    end else begin : g_flush
+      assign slot_valid[3] = s2_seg_ok_q[1] && rest_valid && flush_rest;
+      assign slot_addr[3] = rest_addr;
+      assign slot_low[3] = s2_word_low_q[1] + 2'(s2_full_q[1] && !s2_exact_q[1]);
+      assign slot_data[3] = rest_data;
+      assign slot_strobe[3] = rest_strobe;
+    end
     assign slot_close[2*l+1] = 1'b1;
     assign slot_cccid[2*l+1] = s2_cccid_q[l];
 
-    assign lane_asm_out_valid[l] = s2_seg_ok_q[l] ? rest_valid && !flush_rest : in_valid;
+    assign lane_asm_out_valid[l] = s2_seg_ok_q[l] ? rest_valid && !flush_rest && !hold[l] : in_valid && !(l == 0 && flush_in);
     assign lane_asm_out_addr[l] = s2_seg_ok_q[l] ? rest_addr : in_addr;
     assign lane_asm_out_data[l] = s2_seg_ok_q[l] ? rest_data : in_data;
     assign lane_asm_out_strobe[l] = s2_seg_ok_q[l] ? rest_strobe : in_strobe;
@@ -900,6 +989,7 @@ module nto_place #(
   logic                s2_complete;
 
   assign room = word_room && burst_room && cpl_room && cpl_mark_room && r2t_room;
+  assign close_open = step_lane[0] && hold[0] && !slot_valid[0] && burst_open_q;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -974,6 +1064,16 @@ module nto_place #(
       burst_cccid_next = word_count == 2'd1 ? burst_start_cccid[0] : burst_start_cccid[1];
     end
 
+    // A held word can leave the run with no word of its own, and then the open burst ends on the
+    // word queued last.
+    if (close_open) begin
+      burst_out[0].addr = burst_addr_q;
+      burst_out[0].len = burst_len_q;
+      burst_out[0].cccid = burst_cccid_q;
+      burst_count = 2'd1;
+      burst_open_next = 1'b0;
+    end
+
     // a run cut off by a drop ends with the assembly word, or an empty one
     if (idle_flush) begin
       word_out[0].data = asm_data_q;
@@ -1026,18 +1126,41 @@ module nto_place #(
   always_ff @(posedge clk) begin
     if (!rst_n || net_down) begin
       s2_valid_q <= 1'b0;
+      s2_prefill_q <= 1'b0;
       s2_done_q <= 2'b00;
       s2_wb_pending_q <= 2'b00;
       s2_wb_valid_q <= 2'b00;
     end else begin
       if (pipe_advance) begin
         s2_valid_q <= s1_valid_q;
+        s2_prefill_q <= s1_valid_q && held_lookup && !s1_q.own[0] && s1_q.lane[0].seg_valid && s1_pass[0]
+                        && s1_q.lane[0].seg_first == 5'd0;
         s2_done_q <= 2'b00;
         s2_wb_pending_q <= s1_valid_q ? s1_wb : 2'b00;
         s2_wb_valid_q <= s1_valid_q ? s1_wb : 2'b00;
       end else begin
         s2_done_q <= done_after;
         s2_wb_pending_q <= s2_wb_pending_q & ~wb_issue;
+      end
+    end
+  end
+
+  // held flags, cleared by every record of the connection and set again by a run that holds
+  assign held_clear = commit && step_lane[0];
+  assign held_set = commit && ((step_lane[0] && hold[0]) || (step_lane[1] && hold[1]));
+  // A record of the connection in S2 clears its flag, and it holds only when S1 is of another
+  // connection, so S1 finds no flag behind a record of its own connection.
+  assign held_lookup = !(s2_valid_q && s2_conn_q == s1_q.conn) && held_q[s1_q.conn];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || net_down) begin
+      held_q <= '0;
+    end else begin
+      if (held_clear) begin
+        held_q[s2_conn_q] <= 1'b0;
+      end
+      if (held_set) begin
+        held_q[s2_conn_q] <= 1'b1;
       end
     end
   end
@@ -1100,12 +1223,15 @@ module nto_place #(
     if (pipe_advance) begin
       s2_conn_q <= s1_q.conn;
       s2_data_q <= s1_q.data;
+      s2_prev_high_q <= s1_q.prev_high;
+      s2_saved_q <= s1_q.saved;
       for (int l = 0; l < 2; l++) begin
         s2_wb_cccid_q[l] <= s1_q.cccid[l];
         s2_wb_upper_q[l] <= {s1_success[l], s1_last[l], s1_pass[l], s1_hdr_end_q[l][23:0], s1_raw[l][95:64]};
         s2_seg_ok_q[l] <= s1_q.lane[l].seg_valid && s1_pass[l];
         s2_addr_q[l] <= s1_addr[l];
         s2_offset_q[l] <= s1_offset[l];
+        s2_end_q[l] <= s1_view_end[l];
         s2_word_low_q[l] <= s1_low_sum[l][6:5];
         s2_low_q[l] <= s1_low[l];
         s2_rotate_q[l] <= s1_rotate[l];
@@ -1204,6 +1330,7 @@ module nto_place #(
     .word_push_data0   (word_out[0]),
     .word_push_data1   (word_out[1]),
     .word_room         (word_room),
+    .word_mark_last    (commit && close_open),
     .burst_push_count  (commit ? burst_count : 2'd0),
     .burst_push_data0  (burst_out[0]),
     .burst_push_data1  (burst_out[1]),
@@ -1279,6 +1406,7 @@ module nto_place #(
     .head_stored(),
     .stored_data(),
     .pop        (r2t_load),
+    .mark       (1'b0),
     .free       (),
     .room       (r2t_room)
   );

@@ -18,6 +18,7 @@ module nto_place_axi #(
   input  logic [288:0]                word_push_data0,
   input  logic [288:0]                word_push_data1,
   output logic                        word_room,
+  input  logic                        word_mark_last,
 
   // closed bursts: word address, beats minus one, CCCID
   input  logic [1:0]                  burst_push_count,
@@ -105,6 +106,7 @@ module nto_place_axi #(
     .head_stored(),
     .stored_data(),
     .pop        (word_pop),
+    .mark       (word_mark_last),
     .free       (),
     .room       (word_room)
   );
@@ -128,6 +130,7 @@ module nto_place_axi #(
     .head_stored(),
     .stored_data(),
     .pop        (burst_pop),
+    .mark       (1'b0),
     .free       (),
     .room       (burst_room)
   );

@@ -72,6 +72,7 @@ module nto_place_cpl #(
     .head_stored(),
     .stored_data(),
     .pop        (take),
+    .mark       (1'b0),
     .free       (),
     .room       (room)
   );

@@ -1,7 +1,7 @@
 // Flop queue taking up to two entries a cycle, with an optional fall-through head. room is a
 // register, high when at least ROOM entries are free (no room flag when ROOM is zero). With LATE_POP
 // a pop is registered and moves the read pointer and count in the next cycle, so that a late pop (a
-// port ready) reaches only a few flops.
+// port ready) reaches only a few flops. mark sets bit 0 of the newest entry.
 module nto_place_queue #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 8,
@@ -24,6 +24,7 @@ module nto_place_queue #(
   output logic                     head_stored,
   output logic [WIDTH-1:0]         stored_data,
   input  logic                     pop,
+  input  logic                     mark,
 
   output logic [$clog2(DEPTH):0]   free,
   output logic                     room
@@ -55,6 +56,11 @@ module nto_place_queue #(
   endfunction
 
   assign write_ptr_next = advance(write_ptr_q, 2'd1);
+
+  // newest entry, which a push in the same cycle never writes
+  logic [PTR-1:0]              newest_ptr;
+
+  assign newest_ptr = (write_ptr_q == '0) ? PTR'(DEPTH - 1) : write_ptr_q - PTR'(1);
   assign write_ptr_after = advance(write_ptr_q, push_count);
   assign read_ptr_after = advance(read_ptr_now, {1'b0, pop_now});
 
@@ -103,6 +109,9 @@ module nto_place_queue #(
       if (two_free_q) begin
         entries_q[write_ptr_next] <= push_data1;
       end
+      if (mark) begin
+        entries_q[newest_ptr][0] <= 1'b1;
+      end
     end
   end else begin : g_enabled
     always_ff @(posedge clk) begin
@@ -111,6 +120,9 @@ module nto_place_queue #(
       end
       if (push_count == 2'd2) begin
         entries_q[write_ptr_next] <= push_data1;
+      end
+      if (mark) begin
+        entries_q[newest_ptr][0] <= 1'b1;
       end
     end
   end
