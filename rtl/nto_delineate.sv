@@ -146,7 +146,6 @@ module nto_delineate #(
   logic              wbuf_valid_q;
   logic [7:0]        wbuf_conn_q;
   logic [247:0]      wbuf_tail_q;
-  logic [4:0]        wbuf_good_q;
   logic              wb_slot_write;
   logic [1:0]        issue_index;
   logic              commit;
@@ -270,7 +269,6 @@ module nto_delineate #(
   logic              p1_ddgst_q;
   logic              p1_state_valid_q;
   logic              p1_slot_read_q;
-  logic              p1_tail_lost_q;
 
   always_ff @(posedge clk) begin
     p1_index_q <= issue_index;
@@ -280,7 +278,6 @@ module nto_delineate #(
     p1_ddgst_q <= replay ? queue_ddgst_q[replay_ptr_q] : head_ddgst;
     p1_state_valid_q <= head_state_valid;
     p1_slot_read_q <= slot_read;
-    p1_tail_lost_q <= tail_lost_q[head_conn];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -307,7 +304,7 @@ module nto_delineate #(
     .ce    (slot_read || wbuf_drain),
     .we    (!slot_read),
     .addr  (slot_read ? head_conn : wbuf_conn_q),
-    .wdata ({3'd0, wbuf_good_q, wbuf_tail_q}),
+    .wdata ({8'd0, wbuf_tail_q}),
     .rdata (slot_rdata)
   );
 
@@ -398,9 +395,10 @@ module nto_delineate #(
   // Tail for stage 2, chosen in stage 1. Tails are written to the slot RAM in stage 4, so only the
   // next three stages need a bypass. A tail keeps the last 31 stream bytes: the header scan uses
   // the last 28, and placement takes up to 31 to finish a host word that a run left partial.
-  // Each tail also counts its last bytes that are known good, up to 31. A beat that neither writes
-  // its tail nor passes it to a beat right behind marks the stored tail lost, and a tail taken from
-  // the slot or the write buffer then counts none.
+  // Each tail also counts its last bytes that are known good, up to 31: the bytes of beats that
+  // reached it through the bypass. A tail from the slot or the write buffer counts none, since a
+  // run of one beat leaves the stored tail behind, and so does a pass that resumes a beat, whose
+  // bypass gives the tail after that beat.
   logic [247:0]      r2_tail_after_q;
   logic [247:0]      r3_tail_q;
   logic [247:0]      r4_tail_q;
@@ -410,12 +408,11 @@ module nto_delineate #(
   logic [4:0]        r3_good_q;
   logic [4:0]        r4_good_q;
   logic [4:0]        good_other_q;
-  logic [255:0]      tail_lost_q;
 
   always_ff @(posedge clk) begin
     logic [4:0] count;
     logic       found;
-    count = p1_tail_lost_q ? 5'd0 : p1_slot_read_q ? slot_rdata[252:248] : wbuf_good_q;
+    count = 5'd0;
     found = 1'b0;
     for (int d = 2; d <= 4; d++) begin
       if (!found && match(live[d + 1], stale[d + 1], conn[d + 1], stale[1], conn[1])) begin
@@ -477,7 +474,7 @@ module nto_delineate #(
   assign tail_full_before = tail_self_q ? r2_tail_after_q : tail_other_q;
   assign tail_full_after = 248'({r1_data_q, tail_full_before} >> {r1_bytes_q, 3'd0});
   assign tail_before = tail_full_before[247:24];
-  assign good_before = tail_self_q ? r2_good_after_q : good_other_q;
+  assign good_before = resume[2] ? 5'd0 : tail_self_q ? r2_good_after_q : good_other_q;
   assign good_sum = {1'b0, good_before} + r1_bytes_q;
   assign good_after = (good_sum >= 6'd31) ? 5'd31 : good_sum[4:0];
   assign tail_after = tail_full_after[247:24];
@@ -1253,14 +1250,6 @@ module nto_delineate #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || net_down) begin
-      tail_lost_q <= '1;
-    end else if (live[4] && !stale[4] && !tail_follower) begin
-      tail_lost_q[conn[4]] <= !wb_slot_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || net_down) begin
       wbuf_valid_q <= 1'b0;
     end else if (wb_slot_write) begin
       wbuf_valid_q <= 1'b1;
@@ -1273,7 +1262,6 @@ module nto_delineate #(
     if (wb_slot_write) begin
       wbuf_conn_q <= conn[4];
       wbuf_tail_q <= r3_tail_q;
-      wbuf_good_q <= r3_good_q;
     end
   end
 
