@@ -200,10 +200,10 @@ FIFO belongs to another connection. When a run of two beats or more ends inside
 a C2HData's data, its partial last host word can be held: those bytes (1 to 31,
 from the start of the word) are not written in the run, and the connection's
 next run writes them in the same W beat as its own first bytes of that word. A
-held word never holds the PDU's first data byte. Held bytes are written only
-when the connection's stream goes on with that PDU's data, so a reset, a closed
-connection or a dropped PDU leaves them unwritten, and the PDU is then
-incomplete. A burst can therefore also end at the last full word before a held
+held word holds only that PDU's data, from lane 0 of its host word on. Held
+bytes are written only when the connection's stream goes on with that PDU's
+data, so a reset, a closed connection or a dropped PDU leaves them unwritten,
+and the PDU is then incomplete. A burst can therefore also end at the last full word before a held
 word.
 
 Where two commands' buffers overlap, the payload later in the receive stream

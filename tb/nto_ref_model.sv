@@ -393,7 +393,8 @@ package nto_ref_model;
     function void hold_word(int c);
       longint unsigned line = place_addr[c] >> 5;
       int              stop = place_addr[c][4:0];
-      if (!conn_open[c] || phase[c] != PH_DATA || !place_ok[c] || stop == 0 || (pdu_first[c] >> 5) == line)
+      if (!conn_open[c] || phase[c] != PH_DATA || !place_ok[c] || stop == 0
+          || ((pdu_first[c] >> 5) == line && pdu_first[c][4:0] != 5'd0))
         return;
       release_word(c);
       held_line[c] = line;
