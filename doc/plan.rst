@@ -39,7 +39,9 @@ gives 134,216 cells, two 137,169 and three 136,964 (the synthesis record in
 would throttle the line with minimum-size PDUs, so ``HDR_EXTRACTORS`` is 2. The
 planned size is therefore the frozen synthesis, about 138,000 cells (138,004
 after the reset fix at commit b8bb58f), and the specification's 50,000 stays
-its estimate.
+its estimate. Holding partial host words between the runs of 256 connections
+(see `Write path and completions`_) brought synthesis to 148,659 cells in
+release 1.2, within the size ceiling of 150,000.
 
 The cell area estimate behind the first floorplan was 8,600 um2, from about
 14,000 scan flops (SDFHx1, 0.36 um2 each) and 36,000 other cells of about
@@ -119,11 +121,16 @@ and digest, so the range flag lasts to the PDU's end and ``ev_seg_range_err``
 comes with an end-only record too.
 
 Each connection also owns a 32-byte slot in the 256x256 RAM, which holds the
-bytes of a header (with its digest, 28 bytes at most) that a segment end has
-split. The slot is read only when the state word says bytes are held. On a
-change of connection the new connection's slot is read and the old one's
-write is parked in a write buffer, which drains in the next cycle that needs
-no read.
+connection's last 31 stream bytes. They serve the bytes of a header (with its
+digest, 28 bytes at most) that a segment end has split, and the payload of a
+host word that a run left partial. A run writes its slot at its last beat
+when it has two beats or more or ends inside a header, so a run of one beat
+costs no more slot time than a read. On a change of connection the new
+connection's slot is read and the old one's write is parked in a write
+buffer, which drains in the next cycle that needs no read. Each record carries
+the 31 bytes before its beat to placement, with a count of those that are
+known good: the bytes of beats that reached it through the in-flight bypass.
+A slot that a run of one beat left behind counts none.
 
 In-flight bypass
 ~~~~~~~~~~~~~~~~
@@ -302,10 +309,17 @@ words that are already in the buffer, so every burst's data has been read
 from the receive FIFO and no burst waits for data behind another connection.
 A burst ends at a change of connection, at the end of the PDU's data, at four
 beats and at a 128-byte address boundary. Where a connection's run stops in the
-middle of its PDU with a partial last word, that word is written at the end of
-the run, and the connection's next run writes the rest of the host word, so a
-run of n beats of unaligned payload needs n + 1 W beats (see `Throughput and
-latency`_). The first burst of a PDU is issued
+middle of its PDU with a partial last word and another connection's record
+follows, placement holds that word instead of writing it: its bytes are the
+last stream bytes of the connection, which the record of the connection's
+next beat brings back, and the next run writes the word whole. A 256-bit flag
+per connection says which run ended on a held word. A word is held only when
+it starts at lane 0 and the record's good bytes cover it, otherwise it is
+written as in release 1.1. Likewise a partial word at the end of a PDU's data
+stays open when the command's next C2HData continues at that host address in
+the same run, so a run of n beats of payload needs n W beats. A held word
+that leaves its run with no full word of its own ends the open burst on the
+last word queued. The first burst of a PDU is issued
 as soon as its first word is complete or its run in the beat ends, instead of
 waiting for four beats, so that the latency bound holds.
 
@@ -400,18 +414,13 @@ transmit beats written per cycle while the transmit FIFO has room
 (``TX_BEATS`` over ``TX_ROOM``). Both are one beat per cycle in normal
 traffic. At line rate the net side delivers 200 Gb/s / 256 bits = 781.25
 million beats per second, which is 0.735 beat per core cycle. Receive reads
-less than one beat per cycle in five cases:
+one beat per cycle also with runs of two beats or more of many connections in
+turn, because partial host words are held between runs. It reads less in four
+cases:
 
-- A run of n beats of unaligned payload that stops inside its PDU's data
-  needs n + 1 W beats, so with connections in turn receive reads n / (n + 1)
-  beat per cycle at most: 0.67 for runs of two beats, 0.98 to 0.99 for
-  segments of 33 to 1,460 bytes. One beat per cycle here would need a
-  partial word kept for each of the 256 connections until its next run,
-  which is 8 KB of storage.
-- One-beat segments on alternating connections need a slot read and a slot
-  write in every cycle, and the slot RAM has one port, so they can fall to
-  half rate. Segments of two beats or more leave a free cycle for the parked
-  write.
+- A run of one beat writes its partial host word rather than hold it, so
+  one-beat segments of unaligned payload on alternating connections need two
+  W beats a beat and can fall to half rate.
 - A beat that ends two CapsuleResps needs two cycles of the completion port.
   Back-to-back 24-byte CapsuleResps give 4/3 completions per beat, so a burst
   of them drains at 0.75 beat per cycle. At line rate they arrive at
@@ -540,10 +549,11 @@ The macros cover 8 x 8.36 x 28 + 2 x 8.36 x 33.6 + 33.25 x 84 + 2 x 16.72 x 84
 = 1,873 + 562 + 2,793 + 2,809 = 8,036 um2. With the cell estimate of 8,600 um2
 at 53% utilization the core needs (8,600 + 8,036) / 0.53 = 31,389 um2, and a
 1.6:1 rectangle of that area is sqrt(31,389 x 1.6) = 224 um wide by 140 um
-tall. That was the plan before the first synthesis. At RTL freeze the
-synthesized area is 27,856 um2 with the macros, and at 53% the core is
-302.6 x 189.5 um (1.60:1) and the die 305.2 x 193.3 um, which is now the
-goal on die area.
+tall. That was the plan before the first synthesis. The goal on die area is
+63,500 um2: the outline of a netlist at the size ceiling of 150,000 cells, as a
+1.6:1 core at 53% starting utilization, with 0.5% for row and site rounding.
+The floorplan script sizes each layout's core from its own netlist the same
+way.
 
 Macro groups
 ~~~~~~~~~~~~
