@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=returns,cccid_range",
+      "+test=returns,cccid_range,next_fail",
       "+test=minpdu,interleave_rate,turn_short,turn_wide,turn_cpl",
       "+test=mss",
       "+test=reset_core,reset_ports",

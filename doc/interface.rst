@@ -397,7 +397,10 @@ An entry is presented on ``host_cpl`` only after the B responses have been
 received for every burst that carries payload ahead of the PDU that caused the
 entry in the receive stream, payload earlier in the same beat included. Bytes
 that are held for another connection's next run at that point of the stream
-(as described for the host write master) are not waited for. A completion therefore never
+(as described for the host write master) are not waited for. They can belong
+to the entry's own command only when a CapsuleResp on another connection
+completes a command whose C2HData is still in progress, a case in which the
+written payload is free anyway (see `Placement`_). A completion therefore never
 reaches the host before the data it covers is written, and a write error of the
 command is reported in its own completion (status 9 or 10). R2Ts are not held
 back by writes. While an entry waits to leave, placement closes at most 48

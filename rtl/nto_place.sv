@@ -1104,8 +1104,9 @@ module nto_place #(
       cpl_entry[2*l+1].cccid = s2_cccid_q[l];
       cpl_entry[2*l+1].release_ctx = s2_end_success_q[l];
     end
-    // marks are offsets here, counted from the bursts closed before the step
-    cpl_entry[0].mark = 7'd0;
+    // Marks are offsets here, counted from the bursts closed before the step. A word kept open for
+    // a C2HData whose context fails goes out in lane 0's step, ahead of that PDU's entry.
+    cpl_entry[0].mark = flush_in ? 7'(closes_lane0) : 7'd0;
     cpl_entry[1].mark = 7'(closes_lane0);
     cpl_entry[2].mark = 7'(closes_lane0);
     cpl_entry[3].mark = 7'(burst_count);

@@ -3384,6 +3384,43 @@ module asity_nto_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // A C2HData that goes on at the host address where its command's last one ended, in the next
+    // beat of the run, finds the partial word between them open. Here it then fails on the
+    // buffer length, so that word must still be written alone, and a third PDU completes the
+    // command from the same offset.
+
+    task automatic run_next_fail();
+      int conn = 71;
+
+      set_net_period(0.8);
+      open_conn(conn, 0, 0);
+      for (int round = 0; round < 16; round++) begin
+        int              cid = 290 + round;
+        int              length = 600;
+        int              first;
+        longint unsigned addr;
+
+        issue(conn, cid, length);
+        wait_capsules();
+        addr = cmd_addr[cid];
+
+        // the first PDU's data ends off a host word and more than 8 bytes into a beat, so the
+        // second header ends in the next beat, with data after it
+        do
+          first = rand_range(40, 300);
+        while ((addr + first) % 32 == 0 || (24 + first) % 32 <= 8 || (48 + first) % 32 == 0);
+        append(conn, c2h_data(cid, 0, random_bytes(first), 0, 0));
+        append(conn, c2h_data(cid, first, random_bytes(length - first + rand_range(1, 64)), 0, 0));
+        append(conn, c2h_data(cid, first, random_bytes(length - first), 0, 0, 1, 1));
+        emit_segment(conn, streams[conn].size());
+        drain();
+      end
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Core reset while the FIFO handshake of a net reset is being released
 
     task automatic run_reset_handshake();
@@ -3835,6 +3872,7 @@ module asity_nto_tb;
       "turn_short":  bench.run_turn_short();
       "turn_wide":   bench.run_turn_wide();
       "turn_cpl":    bench.run_turn_cpl();
+      "next_fail":   bench.run_next_fail();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
