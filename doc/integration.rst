@@ -2,7 +2,7 @@ Asity-NTO integration notes
 ===========================
 
 Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.2
-delivers it as layout L5. The DPU places two instances, one for each 200GbE
+delivers it as layout L6. The DPU places two instances, one for each 200GbE
 port, each with its port's TCP engine against its west edge and the host
 fabric on its east side. The block's behaviour at its ports is specified in
 the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
@@ -10,10 +10,10 @@ the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
 instance. Both instances use the same views, and each has its own clock,
 reset, scan and supply pins.
 
-Figures that come from a layout name the run, and the records of L1 to L5
-are in *Release 1.2*. L5 is laid out from the release's RTL in release
-1.0's outline, with every cell on a clock path in SLVT; every figure below
-is L5's, from its sign-off run and the project's reports on that run's
+Figures that come from a layout name the run, and the records of L1 to L6
+are in *Release 1.2*. L6 is laid out from the release's RTL in an outline
+sized for its netlist, with every cell on a clock path in SLVT; every figure
+below is L6's, from its sign-off run and the project's reports on that run's
 parasitics. Run K6, the layout of
 release 1.0 (*Release 1.0*), and E2, K6 with ECO 1 and the layout of
 release 1.1 (*Release 1.1*, *ECO 1*), are named only where a figure is
@@ -22,9 +22,9 @@ theirs.
 Pins and outline
 ----------------
 
-The die is 306.450 x 193.320 um with a core of 302.130 x 189.000 um (L5),
+The die is 315.144 x 198.720 um with a core of 310.824 x 194.400 um (L6),
 and the exact pin positions are in the LEF. Pins are at least two routing
-tracks (96 nm) apart. L5's LEF places them as follows:
+tracks (96 nm) apart. L6's LEF places them as follows:
 
 =========  =====  =====  ===============================================  ==================
 edge       layer  pins   content                                          neighbour
@@ -69,27 +69,27 @@ taken to arrive at its own port registers at that same time. The chip's tree
 must therefore clock the host fabric's port registers at the mean arrival of
 ``core_clk`` inside the block, and the TCP engine's port registers at the
 mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
-from the pin to the registers (run L5, project clock report on sign-off's
+from the pin to the registers (run L6, project clock report on sign-off's
 parasitics, without derates):
 
 =============  ============  ============  ============  =====================
 clock          SS (ps)       TT (ps)       FF (ps)       every sink at SS (ps)
 =============  ============  ============  ============  =====================
-``core_clk``   299.4         240.2         209.5         290.5 to 313.8
-``cfg_clk``    315.4         245.9         208.5         309.0 to 316.4
-``net_clk``    204.5         158.7         133.8         199.6 to 232.1
+``core_clk``   287.0         231.4         202.8         279.5 to 299.8
+``cfg_clk``    312.4         243.3         206.2         305.2 to 313.1
+``net_clk``    213.1         166.4         141.0         208.1 to 241.0
 =============  ============  ============  ============  =====================
 
 For example, if the spine's edge reaches the ``core_clk`` pin at time t at
-SS, the host fabric's port registers should see it at t + 299 ps. The
-``core_clk`` port registers lie within 14.2 ps of their mean at SS (10.4 ps
-at TT, 8.6 ps at FF), and the ``cfg_clk`` ones within 1.5 ps. The
-``net_clk`` port registers lie within 27.6 ps at SS (24.7 ps at TT,
-23.3 ps at FF), inside the 30 ps that the *Asity-NTO plan* allows; the
+SS, the host fabric's port registers should see it at t + 287 ps. The
+``core_clk`` port registers lie within 12.9 ps of their mean at SS (10.1 ps
+at TT, 8.6 ps at FF), and the ``cfg_clk`` ones within 1.0 ps. The
+``net_clk`` port registers lie within 27.9 ps at SS (24.8 ps at TT,
+23.1 ps at FF), inside the 30 ps that the *Asity-NTO plan* allows; the
 farthest is the read clock of a transmit FIFO macro
 (``u_tx_fifo/g_bank[0]``), which is late. The block's own timing includes
-that spread. Under the ``func`` constraints, port budgets included, L5's
-worst slack at SS is +20.6 ps for setup and +28.0 ps for hold (the header of
+that spread. Under the ``func`` constraints, port budgets included, L6's
+worst slack at SS is +8.3 ps for setup and +26.1 ps for hold (the header of
 the hand-off SDC).
 The Liberty views carry the insertion delay in their arcs, so
 chip-level timing with them shows how far the chip's trees are from this
@@ -115,7 +115,7 @@ change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
 The hand-off SDCs give these budgets as plain numbers against the clock edge
-at the pin. The clock arrival of L5 at SS, at the register nearest each
+at the pin. The clock arrival of L6 at SS, at the register nearest each
 clock's mean, is added to each input delay and taken off each output delay.
 The ``cfg_clk`` delays count from that clock's own insertion at its divider
 mux, as STA counts a generated clock's delays. The first lines of each SDC
@@ -198,29 +198,29 @@ The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
 tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
 ``shift`` both are high, every scan register runs on ``scan_clk``, and
 ``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
-chains are 1,826 registers each (L5, scan shift simulation). Every chain
+chains are 1,980 registers each (L6, scan shift simulation). Every chain
 inverts its data an even number of times, so a pattern shifted in comes out
 unchanged after as many ``scan_clk`` cycles as the chain length.
 
 The ``cfg_clk`` divider register sits on ``core_clk`` ahead of the clock
 muxes, so in shift the tester must drive ``core_clk`` with the scan clock or
 hold it still. Shift timing assumes the same clock on both pins. Only shift
-is timed, and the block has no timed capture mode. In L5, 88 registers are
-not in any chain (the synchronizers, the divider and nine sideband
+is timed, and the block has no timed capture mode. In L6, 102 registers are
+not in any chain (the synchronizers, the divider and 23 sideband
 registers of the receive FIFO), and the shift test lists them.
 
 Power
 -----
 
 The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 29 of each
-in L5, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
+in L6, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
 south over the whole core. The chip's grid must join every strap along its length.
 
-At the workload of the testbench, the block draws 210.1 mW at TT (run L5,
+At the workload of the testbench, the block draws 217.3 mW at TT (run L6,
 sign-off's power, with the macros at their stated power, 129.6 mW of it),
 about 300 mA at 0.7 V, and each instance draws its own. With ideal
-supplies at its M9 pins, its own static drop is 1.53% on VDD and 1.50% on
-VSS (10.7 and 10.5 mV, run L5), against the 2% that the *Asity-NTO plan*
+supplies at its M9 pins, its own static drop is 1.53% on VDD and 1.62% on
+VSS (10.7 and 11.3 mV, run L6), against the 2% that the *Asity-NTO plan*
 allows it. The drop of the chip's grid up to those pins adds to the
 block's, so the chip's share of the chip-level limit must leave room for
 the block's 2%.
@@ -229,7 +229,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed database of release 1.2,
-layout L5, into ``build/handoff``. Each timing view is written in a session
+layout L6, into ``build/handoff``. Each timing view is written in a session
 of its own corner, on sign-off's parasitics of the same layout. The views of
 K6 and E2 are built at tags ``v1.0`` and ``v1.1``.
 
@@ -259,7 +259,7 @@ The views leave out:
 - OCV on the outputs and uncertainty on the inputs. The models' setup and
   hold arcs carry the block's OCV derates but no clock uncertainty, and the
   clock-to-output arcs carry no derates (README, Liberty against the block,
-  run L5). The chip must not derate the block's checks again, must cover
+  run L6). The chip must not derate the block's checks again, must cover
   the clock-to-output arcs with its own cell derates, and must apply clock
   uncertainty at the block's pins of at least the block's own (28.24 ps
   setup on ``core_clk``, 56.47 ps on ``cfg_clk``, 38.4 ps on ``net_clk``,
@@ -278,21 +278,20 @@ The views leave out:
 Release 1.2
 -----------
 
-Release 1.2 is layout L5, laid out afresh from repaired RTL that includes
-ECO 1's saturating counters. The chip sees these changes against release
-1.1:
+Release 1.2 is layout L6, laid out afresh from repaired RTL that includes
+ECO 1's saturating counters and holds partial host words between the runs
+of connections in turn. The chip sees these changes against release 1.1:
 
-- The die is 306.450 x 193.320 um, against 306.2 x 193.3 um for K6 and E2.
+- The die is 315.144 x 198.720 um, against 306.2 x 193.3 um for K6 and E2.
   Every pin keeps its edge, layer and direction, and the clock pins and
   ``core_rst_n`` stay where the table above gives them, but the pin placer
-  has placed the others again, so L5's LEF replaces K6's and E2's pin for
+  has placed the others again, so L6's LEF replaces K6's and E2's pin for
   pin.
-- The clock trees are new, and every cell on a clock path is SLVT. In L5
-  the mean ``core_clk`` arrival is 23.5 ps earlier than K6's and E2's at SS
-  and 8.2 ps earlier at TT but 3.1 ps later at FF, ``cfg_clk``'s is 77.6,
-  46.5 and 27.4 ps earlier, and ``net_clk``'s 49.6, 33.3 and 23.2 ps
-  earlier, so the chip must clock the neighbours' port registers to the new
-  arrivals (see `Clocks`_).
+- The clock trees are new, and every cell on a clock path is SLVT. In L6
+  the mean ``core_clk`` arrival is 35.9, 17.0 and 3.6 ps earlier than K6's
+  and E2's at SS, TT and FF, ``cfg_clk``'s 80.6, 49.1 and 29.7 ps earlier,
+  and ``net_clk``'s 41.0, 25.6 and 16.0 ps earlier, so the chip must clock
+  the neighbours' port registers to the new arrivals (see `Clocks`_).
 - ``host_awvalid``, ``host_wvalid``, ``host_bready``, ``host_cpl_valid`` and
   ``host_r2t_valid`` are ANDed with the port reset, so they fall as soon as
   ``core_rst_n`` is asserted.
@@ -302,11 +301,15 @@ ECO 1's saturating counters. The chip sees these changes against release
   ``host_cpl`` stops receive after that much payload.
 - A core reset that comes while the FIFO handshake is releasing is flushed
   like any other.
-- With connections in turn, a run that stops inside a PDU's data at a
-  partial host word costs a W beat of its own, so receive reads 0.67 to 0.99
-  beat per cycle there, not one (*Asity-NTO interface*, Throughput and
-  latency). Runs of two beats of unaligned payload on connections in turn
-  fall below the line rate.
+- A run that stops inside a C2HData's data, with another connection's beats
+  behind it, holds its partial last host word until the connection's next
+  run, which writes the word whole. A completion therefore no longer waits
+  for bytes that other connections hold, and where a held word meets later
+  payload of another command on a host address the order of the two writes
+  is free. A burst can carry payload of two PDUs of one command. Held bytes
+  are written only when the connection's stream goes on, so a PDU cut off by
+  a reset or a closed connection can lack up to 31 bytes at its end (*Asity-NTO
+  interface*, Host write master).
 - The eight error counters (``RX_HDGST_ERR``, ``RX_DDGST_ERR``,
   ``RX_PDU_ERR``, ``RX_DROPPED``, ``AXI_WRITE_ERR``, ``TX_DISCARDED``,
   ``TX_SQE_ERR`` and ``TX_FRAMING_ERR``) stop at 0xFFFFFFFF, as ECO 1 made
@@ -315,18 +318,16 @@ ECO 1's saturating counters. The chip sees these changes against release
   least this many" and clear the counter to restart it.
 
 The Liberty models have the same 1,880 ports as release 1.1's, and every
-value in them is L5's, so the chip must time the block again with the new
+value in them is L6's, so the chip must time the block again with the new
 views.
 
 Sign-off state
 --------------
 
-The views of release 1.2 are those of layout L5, which is not signed off
-(*Release 1.2*): its sign-off run ended SIGNOFF OPEN, with every check
-passed but the four that the failing receive-rate tests hold open (bench,
-gate-level simulation, coverage and mutants), and the project's reports,
-the clock report included, all pass on it. Receive reads below one beat per
-cycle with connections in turn (`Release 1.2`_ above). Release 1.0 (K6) is signed
-off, as *Release 1.0* records. Release 1.1 (E2) is not, since the sign-off
-command's ``equiv`` check left 274 CRC digest registers undecided
-(*Release 1.1*, *ECO 1*).
+The views of release 1.2 are those of layout L6, which is signed off: its
+release run with the sign-off command's release bars, on commit a5eb7e8
+(tag ``v1.2``), ended SIGNOFF PASS with 29 checks passed
+(*Release 1.2*), and the project's reports, the clock report included, all
+pass on it. Release 1.0 (K6) is signed off, as *Release 1.0* records.
+Release 1.1 (E2) is not, since the sign-off command's ``equiv`` check left
+274 CRC digest registers undecided (*Release 1.1*, *ECO 1*).

@@ -40,7 +40,7 @@ would throttle the line with minimum-size PDUs, so ``HDR_EXTRACTORS`` is 2. The
 planned size is therefore the frozen synthesis, about 138,000 cells (138,004
 after the reset fix at commit b8bb58f), and the specification's 50,000 stays
 its estimate. Holding partial host words between the runs of 256 connections
-(see `Write path and completions`_) brought synthesis to 148,659 cells in
+(see `Write path and completions`_) brought synthesis to 149,773 cells in
 release 1.2, within the size ceiling of 150,000.
 
 The cell area estimate behind the first floorplan was 8,600 um2, from about

@@ -42,6 +42,7 @@ T1     1b1fc51, SLVT clock paths  GDS         -0.5      -0.5      +7.8       97 
 L4     1b1fc51                    GDS         -0.5      -0.5      +7.8       97        0      28,738      `release_1.2.rst`_
 T2     1b1fc51, clock gates       clock tree  +3.2      0         +2.9       \         \      \           `release_1.2.rst`_
 L5     d34ecce                    GDS         +8.1      0         +5.6       79        0      23,452      `release_1.2.rst`_
+L6     d4a5e62                    GDS         +3.0      0         +7.6       73        0      25,244      `release_1.2.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
@@ -54,7 +55,9 @@ completion-mark repair that L2's sign-off run led to. T1 is L3's RTL with the cl
 trial; L4 is the same change on the main line (flow of dcf19d2), which repeats T1's figures; its area is
 the hold report's. T2 is the same RTL synthesized with clock gates,
 taken to the clock tree stage and stopped (`release_1.2.rst`_). L5 is the RTL without the store
-(d34ecce) with L4's flow, and is the layout of release 1.2; its area is the hold report's. The records of J1 and K6
+(d34ecce) with L4's flow. L6 is the RTL that holds partial host words between the runs of connections
+in turn (d4a5e62) with the same flow, in an outline sized for its netlist, and is the layout of release 1.2
+(`release_1.2.rst`_, sign-off excerpt in ``signoff_l6.txt``); the areas of L5 and L6 are the hold report's. The records of J1 and K6
 give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
 the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
 kept. G is a placement alone, with the setup repair before the tree;

@@ -2,15 +2,18 @@ Release 1.2
 ===========
 
 Release 1.2 of ``asity_nto`` repairs five faults of release 1.1's RTL, folds
-ECO 1's saturating error counters into the RTL and the testbench, and lays
-the block out again from the RTL: layout L5. A sixth item, receive at one
-beat per cycle with connections in turn, was mended in part by a store of
-held words, which broke the size ceiling and the die-area goal and was taken
-out again; receive still reads below one beat per cycle there. This record
+ECO 1's saturating error counters into the RTL and the testbench, mends
+receive so that it reads one beat per cycle with connections in turn, and
+lays the block out again from the RTL: layout L6. A first mend, a store of 16
+held words, broke the size ceiling and the die-area goal and was taken out
+again (L2 to L4), and L5 is the layout without it. The mend that stands
+holds each connection's partial host word in the stream bytes that
+delineation already keeps, within the ceiling and the die-area goal, which
+the limits raised to 63,500 um2 for a netlist at the ceiling. This record
 gives the repairs with their tests, the receive rate with connections in
-turn, the layouts L1 to L5, the sign-off runs on L2 to L5, a trial of the
-clock paths in SLVT (T1), which L4 and L5 take onto the main line, and a
-trial of clock gates (T2).
+turn, the layouts L1 to L6, the sign-off runs on L2 to L6 with the release
+run on L6, a trial of the clock paths in SLVT (T1), which L4 to L6 take onto
+the main line, and a trial of clock gates (T2).
 
 Repairs and their tests
 -----------------------
@@ -107,22 +110,27 @@ store left out, over 20,000 cycles with the net side faster than the core
      - cases
      - store of 16 (1b1fc51)
      - no store (d34ecce)
+     - held words (25225cd)
    * - ``interleave_rate``
      - 2 and 16 connections in turn, segments of 33 to 1,460 and of 1,440 bytes
      - 1.0000
      - 0.9832
+     - 1.0000
    * - ``turn_short``
      - 64-byte segments of 8,000-byte PDUs, 64 and 256 connections at random
      - 0.6978 (0.7372 on 64)
      - 0.6749 (0.6831 on 256)
+     - 1.0000
    * - ``turn_wide``
      - segments of 33 to 1,460 bytes, 32 and 256 connections in turn
      - 0.9889 (0.9976 on 32)
      - 0.9812 (0.9868 on 256)
+     - 1.0000
    * - ``turn_cpl``
      - 16 connections, a CapsuleResp after each PDU, 1,440- and 64-byte segments
      - 0.8232 (0.9799 on 1,440)
      - 0.6877 (0.9916 on 1,440)
+     - 1.0000
 
 With 1,440-byte segments and completions the store read 0.980 where release
 1.1's placement reads 0.992. The store breaks two limits and is slower than
@@ -131,18 +139,58 @@ release 1.1 in one case, so d34ecce takes it out, and placement is release
 stay in the testbench as listed misses.
 
 One beat per cycle in every case needs a partial word of up to 31 bytes kept
-for each of the 256 connections until its next run, which is 7.9 KB. In
-registers that is about 64,000 flops, far over both limits, and the 16-entry
-store alone cost 33,000 cells. The die-area goal leaves about 130 um2 of
-cell area over this netlist. The one memory with a word for each connection,
-the 256x256 slot RAM of delineation, already holds each connection's last 28
-stream bytes and is read or written in every cycle of two-beat runs on
-connections in turn, so it has no port time left, and carrying its bytes from
-delineation to placement's word assembly would take a register of 248 bits in
-every stage between them. A store there would also break two rules of the
-interface: completions wait for all payload ahead of them, and overlapping
-buffers are written in receive order. No mend within the limits was found,
-and the interface's list of cases that read fewer now gives these rates.
+for each of the 256 connections until its next run, which is 7.9 KB, far
+more than flops can hold within the limits. The bytes of that word are the
+connection's last stream bytes, and delineation's 256x256 slot RAM already
+keeps the last 28 of them for the header scan, with 32 bits to spare. The
+mend (038d884, 25225cd, 789ffbc) widens the slot's tail to 31 bytes and has
+each record carry the 31 bytes before its beat to placement. Placement holds
+a run's partial last word when another connection's record follows, and the
+connection's next run takes the word's bytes from its first record and
+writes it whole. A word at a PDU's end stays open for the command's next
+C2HData when that continues at the same host address in the run. The slot is
+written at the last beat of every run of two beats or more, which leaves a
+read and a write per run, as its one port allows; runs of one beat write no
+more than before. The record's 248 bits ride in the lane-0 header field,
+which a continuing lane does not use, and a 120-bit field beside it.
+
+Two faults of the first version were found by the testbench's random runs
+before any layout. With seed 3 a run after two runs of one beat read a slot
+that those runs had left behind, and three bytes of its held word came back
+wrong, so each tail now counts the bytes that reached it through the bypass
+and a word is held only when they cover it (25225cd). With seed 59 a PDU
+whose data starts at lane 0 of the next record's beat had its first word
+held, which the data allows but the interface had ruled out, so the
+interface and the model now allow it (789ffbc). A per-connection flag of
+lost tails, tried first, cost 1,314 cells and left synthesis 27 under the
+ceiling, and was dropped.
+
+Two rules of the interface change with the mend. A completion no longer
+waits for bytes that other connections hold, only for the bursts closed
+before it, and where a held word meets later payload of another command on
+a host address the order of the two writes is free. A burst can also carry
+payload of two PDUs of one command where the word between them is shared.
+The testbench's model follows the new rules (5c682b5, 3abda01, 9a5cca2),
+and its checks were tried on copies of the RTL before the mend: with bursts
+closed at every 64-byte boundary all twelve sets fail at the burst-end
+check, with a run's partial last word left out all twelve fail on missing
+bytes or the completion byte count, and with completions presented without
+waiting for write responses ten fail. On the mended RTL the 64-byte copy
+again fails all twelve sets at the burst-end check.
+
+A third fault came out of a test written for the one path that no run
+reached: a PDU that continues its command in the next record, with the word
+between them kept open, and then fails its context check. Its CTX_ERR entry
+was marked before the kept word's lone write, so it could leave before the
+previous PDU's last bytes had their write response. ``next_fail`` fails in
+all 16 of its rounds on 789ffbc, and d4a5e62 repairs the mark.
+
+Synthesis of the mended RTL (d4a5e62) gives 149,773 cells, 31,782 registers
+and 29,562.7 um2 (137,939, 29,299 and 27,981 before). In the four-state
+simulator all twelve sets and ``random`` with seeds 1 to 60 pass (1 to 100
+on 789ffbc), and the workload reads 1.0000 beat per cycle where it read
+0.9756. The sign-off command's bench, coverage and mutant groups pass on
+commit 572051b (survivors 10, 19 and 95, as on L4 and L5).
 
 With the store, the testbench's burst-end check had let a burst end on a
 host word inside a receive beat where the run might stop, which cost most of
@@ -162,6 +210,7 @@ L2     80d8e06   +14.0 ps            +7.6 ps    172        0         330.9 x 209
 L3     1b1fc51   +13.9 ps            +8.4 ps    42         0         330.8 x 209.0 um
 L4     1b1fc51   -0.5 ps             +7.8 ps    97         0         330.8 x 209.0 um
 L5     d34ecce   +8.1 ps             +5.6 ps    79         0         306.5 x 193.3 um
+L6     d4a5e62   +3.0 ps             +7.6 ps    73         0         315.1 x 198.7 um
 =====  ========  ==================  =========  =========  ========  ===================
 
 L1 is the repaired RTL without the store of held words, laid out while the
@@ -173,7 +222,13 @@ is L3's RTL with the flow of dcf19d2, which moves every clock-path cell to
 SLVT (as trial T1, below); it ran from the floorplan on, with four threads,
 and repeats T1's figures. L5 is the RTL without the store (d34ecce) with
 L4's flow, from synthesis on, with four threads; its outline is release
-1.0's again. The slack is the
+1.0's again. L6 is the mended RTL (d4a5e62) with the same flow, from
+synthesis on, with four threads, in about 15 minutes; its core of 310.824 x
+194.400 um follows from the netlist at 53%, and its die of 62,625 um2 is
+within the goal of 63,500. The same flow on the RTL of 25225cd, before the
+completion-mark repair of d4a5e62, had ended at +20.3 ps setup, +9.2 ps hold
+and an overflow of 34; synthesis of d4a5e62 gives 1,114 more cells (149,773)
+for a change of a few gates, and its timing closes with less to spare. The slack is the
 flow's own figure after its ECO stage; overflow is the global router's count
 at its end.
 
@@ -478,6 +533,79 @@ with the latch swapped for a positive latch.
 
 No ``--release`` run was made: the command's release bars allow nothing
 open, and four checks are open.
+
+The record run on L6
+--------------------
+
+L6 is the layout of release 1.2. ``make signoff SIGNOFF_JOBS=8`` ran in the
+working copy at commit 572051b (the RTL of d4a5e62, the testbench of
+572051b, the flow of dcf19d2), with no uncommitted change and every stage
+up to date, from 03:02 to 04:38 (1 h 36 min). A first start at 02:44 on
+the RTL of 789ffbc was stopped after a few minutes, when the test written
+for the kept word's lone write found the fault that d4a5e62 repairs. The command ended
+with::
+
+  SIGNOFF PASS asity_nto: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff/pending`` is empty. The bench passes 17 of 17 on the RTL and
+gatesim 24 of 24 on both netlists, with every receive rate at 1; coverage
+passes 3 of 3, and mutants 2 of 2 with survivors 10, 19 and 95, as on L4 and
+L5. Size reads 148,772 cells with buffers and ties aside (149,760 in all),
+against the ceiling of 150,000, and goals pass (die 62,625 um2 against
+63,500, one beat per cycle on the workload). Power is 217.3 mW at TT, and IR
+drop 1.53% on VDD and 1.62% on VSS. The run wrote its figures to
+``runs/signoff.csv`` (commit a5eb7e8); the lines of its log, the worst paths
+and the project's summary lines are in ``runs/signoff_l6.txt``.
+
+Timing at SS in ``func``: ``core_clk`` +8.3 ps (from ``host_bvalid`` to
+``u_place/u_axi/b_index_q[3]``), ``cfg_clk`` +190.8 ps, ``net_clk`` +116.4
+ps, the reset pins' 940 ps bound +41.8 ps; worst setup at TT +140.5 ps and
+at FF +199.1 ps. Hold at FF +7.1 ps in both modes (from ``u_place/s1_q``
+to ``u_place/cache_last_q``), +14.0 ps at TT and +26.1 ps at SS.
+
+Project reports on the run's parasitics: the hold report is met in every
+class (``runs/hold_summary.rpt``, run L6), with 8,198 hold buffers, 684.1
+um2 or 2.71% of the standard-cell area, SLVT 1.78% of cells (3,048) and
+55.4% utilization; scan shift passed on 16 chains of 1,980, with 102
+registers outside them (the synchronizers, the divider and 23 sideband
+registers of the receive FIFO); the four-state reset check, the latency
+check (11 to 12 core cycles from the FIFO read, 13 and 2 C2HData judged in
+``workload`` and ``mss``) and the reset path check (17 rules) passed. The
+clock report meets every target:
+
+=========  ======  =====================  ======  =========  ======  ==========
+clock      corner  insertion (ps)         skew    port regs  spread  result
+=========  ======  =====================  ======  =========  ======  ==========
+core_clk   SS      279.5 to 299.8         20.3    1,905      12.9    met
+cfg_clk    SS      305.2 to 313.1         8.0     95         0.8     met
+net_clk    SS      208.1 to 241.0         32.9    1,236      27.9    met
+core_clk   TT      223.2 to 241.5         18.3    1,905      10.1    met
+net_clk    TT      162.0 to 191.1         29.1    1,236      24.8    met
+core_clk   FF      194.2 to 211.3         17.1    1,905      8.6     met
+net_clk    FF      136.8 to 164.1         27.3    1,236      23.1    met
+=========  ======  =====================  ======  =========  ======  ==========
+
+``core_clk`` runs 101.4 ps from the pin to the first branch and 198.4 ps
+below it at SS (L5: 103.6 and 210.2). ``make liberty-compare`` on the run's
+parasitics is in the README (Liberty against the block).
+
+A clean-clone run of ``.ci/run`` with an empty HOME on 572051b, while the
+record run's constraint audits were still running, gave "8 passed, 0
+failed" in 12 min 23 s.
+
+The release run on L6
+---------------------
+
+``make release SIGNOFF_JOBS=8`` ran the sign-off command with its release
+bars in the working copy at commit a5eb7e8, the record's commit, with no
+uncommitted change and every stage up to date, from 04:39 to 06:15 (1 h
+36 min). It ended with::
+
+  SIGNOFF PASS asity_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed 23 of 23 against ``runs/signoff.csv``, and its
+report lists no check as not run. Commit a5eb7e8 is release 1.2, tag
+``v1.2``. The lines of its log are at the end of ``runs/signoff_l6.txt``.
 
 Trial T2: clock gates from synthesis
 ------------------------------------
