@@ -87,7 +87,7 @@
       "+test=reset_core,reset_ports",
       "+test=reset_net,reset_handshake",
       "+test=reset_cfg,cpl_held",
-      "+test=pulses",
+      "+test=pulses,reset_replay",
       "+test=backpressure,cpl_hold",
       "+test=errors,overlap",
       "+test=csr",

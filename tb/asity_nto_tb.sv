@@ -2552,6 +2552,74 @@ module asity_nto_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Second passes after resets at every replay queue position
+
+    task automatic run_reset_replay();
+      int conn = 96;
+      int closed = 97;
+      // Remainder modulo 4, the replay queue's depth, of the beats read before each reset. The
+      // running sum takes each value at most twice over the seven rounds, so a queue pointer that
+      // kept its value through the resets is out of step in five rounds or more, whatever it held
+      // when the test started.
+      int remainders[6] = '{1, 2, 3, 1, 2, 3};
+      bit net_resets[6] = '{0, 1, 0, 1, 0, 1};
+      int base = 0;
+      bit [31:0] status;
+
+      for (int round = 0; round <= 6; round++) begin
+        if (verbose)
+          $display("%t reset_replay round %0d, %0d beats read so far", $realtime, round, rx_seq);
+        open_conn(conn, 0, 0);
+
+        // PDUs shorter than a header between minimum PDUs
+        for (int group = 0; group < 4; group++) begin
+          for (int i = 0; i < 6; i++) begin
+            append(conn, skipped_pdu(8'h0C, rand_range(8, 23)));
+            append(conn, chance(50) ? capsule_resp($urandom & 16'hFFFF, 0) : r2t($urandom, 0));
+          end
+          emit_segment(conn, rand_range(1, 3) * 32 + rand_range(0, 31));
+          emit_segment(conn, streams[conn].size());
+        end
+        drain();
+        if (round == 6)
+          break;
+
+        // beats of a closed connection make up the remainder
+        repeat ((remainders[round] - (rx_seq - base) % 4 + 4) % 4) begin
+          rx_beat_t beat;
+          beat.data = {8{$urandom}};
+          beat.conn = closed;
+          beat.bytes = 32;
+          beat.last = 1;
+          rx_queue.push_back(beat);
+        end
+        drain();
+        check_counters();
+        if ((rx_seq - base) % 4 != remainders[round] || rx_lost != 0)
+          fail($sformatf("round %0d reaches its reset after %0d beats (%0d lost), expected %0d modulo 4",
+                         round, rx_seq - base, rx_lost, remainders[round]));
+        base = rx_seq;
+
+        if (net_resets[round]) begin
+          assert_net_reset();
+          repeat (rand_range(1, 8)) @(negedge net_clk);
+          release_net_reset();
+          read_reg(REG_STATUS, status);
+          for (int i = 0; i < 50 && status[0]; i++)
+            read_reg(REG_STATUS, status);
+          if (status[0])
+            fail("STATUS[0] stays set after net_rst_n");
+        end else begin
+          assert_core_reset();
+          repeat (rand_range(1, 8)) @(negedge core_clk);
+          release_core_reset();
+          wait_cycles(20);
+        end
+      end
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Random back-pressure on every port
 
     task automatic run_backpressure();
@@ -3858,6 +3926,7 @@ module asity_nto_tb;
       "reset_net":   bench.run_reset_net();
       "reset_cfg":   bench.run_reset_cfg();
       "pulses":      bench.run_pulses();
+      "reset_replay": bench.run_reset_replay();
       "backpressure": bench.run_backpressure();
       "errors":      bench.run_errors();
       "overlap":     bench.run_overlap();
