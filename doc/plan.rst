@@ -425,8 +425,9 @@ cases:
   Back-to-back 24-byte CapsuleResps give 4/3 completions per beat, so a burst
   of them drains at 0.75 beat per cycle. At line rate they arrive at
   0.735 x 32 / 24 = 0.98 completions per cycle, so the line is never throttled.
-- With one header extractor, a beat holding two PDU starts takes two cycles.
-  Back-to-back 24-byte PDUs then also drain at 0.75 beat per cycle.
+- With one header extractor, a beat holding two PDU starts is replayed, which
+  costs about five cycles, so back-to-back 24-byte PDUs drain at 0.43 beat per
+  cycle (3 beats in 7 cycles).
 - Each C2HData header reads its bank and writes it two cycles later, so a
   second header on the same bank within that time waits a cycle. A PDU of
   *b* beats then takes at most *b* + 1 cycles, which keeps up with the line
