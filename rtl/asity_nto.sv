@@ -187,6 +187,7 @@ module asity_nto #(
   logic [1:0]           ev_seg_range_err;
   logic [1:0][19:0]     ev_seg_left;
   logic [1:0]           ev_seg_last;
+  logic [1:0]           ev_seg_fresh;
   logic [1:0]           ev_end_valid;
   logic [1:0]           ev_end_ddgst_ok;
   logic [1:0][8:0]      ev_end_cccid;
@@ -232,6 +233,7 @@ module asity_nto #(
     .ev_seg_range_err (ev_seg_range_err),
     .ev_seg_left      (ev_seg_left),
     .ev_seg_last      (ev_seg_last),
+    .ev_seg_fresh     (ev_seg_fresh),
     .ev_end_valid     (ev_end_valid),
     .ev_end_ddgst_ok  (ev_end_ddgst_ok),
     .ev_end_cccid     (ev_end_cccid),
@@ -287,6 +289,7 @@ module asity_nto #(
     .ev_seg_range_err      (ev_seg_range_err),
     .ev_seg_left           (ev_seg_left),
     .ev_seg_last           (ev_seg_last),
+    .ev_seg_fresh          (ev_seg_fresh),
     .ev_end_valid          (ev_end_valid),
     .ev_end_ddgst_ok       (ev_end_ddgst_ok),
     .ev_end_cccid          (ev_end_cccid),

@@ -50,6 +50,7 @@ module nto_delineate #(
   output logic [1:0]          ev_seg_range_err,
   output logic [1:0][19:0]    ev_seg_left,
   output logic [1:0]          ev_seg_last,
+  output logic [1:0]          ev_seg_fresh,
   output logic [1:0]          ev_end_valid,
   output logic [1:0]          ev_end_ddgst_ok,
   output logic [1:0][8:0]     ev_end_cccid,
@@ -1125,6 +1126,7 @@ module nto_delineate #(
   logic [1:0][9:0]   seg_cccid;
   logic [1:0][19:0]  seg_left;
   logic [1:0]        seg_last;
+  logic [1:0]        seg_fresh;
   logic [1:0]        end_valid;
   logic [1:0]        end_ok;
 
@@ -1160,6 +1162,7 @@ module nto_delineate #(
       seg_cccid[l] = r5_has_header_q[l] ? header_cccid[l] : x_cccid_q;
       seg_left[l] = lane_b[l] ? r5_b_left_q : r5_a_left_q;
       seg_last[l] = run.last;
+      seg_fresh[l] = run.fresh;
       end_valid[l] = lane_ok[l] && run.ends;
       end_ok[l] = !r5_ddgst_q || (lane_b[l] ? value_b : value_a) == 32'd0;
     end
@@ -1198,6 +1201,7 @@ module nto_delineate #(
       ev_seg_range_err[l] <= seg_cccid[l][9];
       ev_seg_left[l] <= seg_left[l];
       ev_seg_last[l] <= seg_last[l];
+      ev_seg_fresh[l] <= seg_fresh[l];
       ev_end_valid[l] <= end_valid[l];
       ev_end_ddgst_ok[l] <= end_ok[l];
       ev_end_cccid[l] <= seg_cccid[l][8:0];
@@ -1242,9 +1246,31 @@ module nto_delineate #(
   // access a beat.
   logic              tail_follower;
   logic              tail_leader;
+  logic              before_live_q;
+  logic              before_stale_q;
+  logic [7:0]        before_conn_q;
+
+  // Runs follow the read order, so the beat ahead is the last one that left stage 4, however many
+  // cycles ago. A resumed pass is not taken as the end of a run, because its first pass already was.
+  always_ff @(posedge clk) begin
+    if (!rst_n || net_down) begin
+      before_live_q <= 1'b0;
+    end else if (live[4] || track_drop_q[4]) begin
+      before_live_q <= live[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live[4] || track_drop_q[4]) begin
+      before_conn_q <= conn[4];
+      before_stale_q <= stale[4] || (conn_cmd_valid && conn_cmd_conn == conn[4]);
+    end else if (conn_cmd_valid && conn_cmd_conn == before_conn_q) begin
+      before_stale_q <= 1'b1;
+    end
+  end
 
   assign tail_follower = match(live[3], stale[3], conn[3], stale[4], conn[4]);
-  assign tail_leader = match(live[5], stale[5], conn[5], stale[4], conn[4]);
+  assign tail_leader = !resume[4] && match(before_live_q, before_stale_q, before_conn_q, stale[4], conn[4]);
   assign wb_slot_write = live[4] && !stale[4] && !tail_follower
                          && ((parse_fixed.active && parse_fixed.pending) || tail_leader);
 

@@ -40,6 +40,7 @@ module nto_place #(
   input  logic [1:0]            ev_seg_range_err,
   input  logic [1:0][19:0]      ev_seg_left,
   input  logic [1:0]            ev_seg_last,
+  input  logic [1:0]            ev_seg_fresh,
   input  logic [1:0]            ev_end_valid,
   input  logic [1:0]            ev_end_ddgst_ok,
   input  logic [1:0][8:0]       ev_end_cccid,
@@ -133,6 +134,7 @@ module nto_place #(
     logic [4:0]   seg_count_m1;
     logic [19:0]  seg_left;
     logic         seg_last;
+    logic         seg_fresh;
     logic         end_valid;
     logic         end_ddgst_ok;
   } lane_t;
@@ -240,6 +242,7 @@ module nto_place #(
       incoming.lane[l].seg_count_m1 = 5'(ev_seg_count[l] - 6'd1);
       incoming.lane[l].seg_left = ev_seg_left[l];
       incoming.lane[l].seg_last = ev_seg_last[l];
+      incoming.lane[l].seg_fresh = ev_seg_fresh[l];
       incoming.lane[l].end_valid = ev_end_valid[l];
       incoming.lane[l].end_ddgst_ok = ev_end_ddgst_ok[l];
 
@@ -645,6 +648,7 @@ module nto_place #(
   logic [1:0]          s2_full_data_q;
   logic [1:0]          s2_exact_data_q;
   logic [1:0]          s2_seg_last_q;
+  logic [1:0]          s2_seg_fresh_q;
   logic [1:0]          s2_own_q;
   logic [1:0]          s2_hdr_cpl_q;
   logic [1:0][3:0]     s2_hdr_status_q;
@@ -865,7 +869,7 @@ module nto_place #(
       end
 
       merged_strobe = (in_valid ? in_strobe : 32'd0) | mask_low;
-      merged_first = s2_own_q[l] || (in_valid && in_first);
+      merged_first = s2_own_q[l] || s2_seg_fresh_q[l] || (in_valid && in_first);
       for (int i = 0; i < 32; i++) begin
         merged_data[8*i +: 8] = mask_low[i] ? rotated[i] : in_data[8*i +: 8];
       end
@@ -1242,6 +1246,7 @@ module nto_place #(
         s2_full_data_q[l] <= s1_full[l];
         s2_exact_data_q[l] <= s1_exact[l];
         s2_seg_last_q[l] <= s1_q.lane[l].seg_last;
+        s2_seg_fresh_q[l] <= s1_q.lane[l].seg_fresh;
         s2_own_q[l] <= s1_q.own[l];
         s2_cccid_q[l] <= s1_q.cccid[l];
         s2_hdr_cpl_q[l] <= s1_hdr_cpl[l];
