@@ -81,16 +81,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=returns,cccid_range,next_fail",
+      "+test=returns,cccid_range,next_fail,turn_pair",
       "+test=minpdu,interleave_rate,turn_short,turn_wide,turn_cpl",
-      "+test=mss",
+      "+test=mss,first_burst",
       "+test=reset_core,reset_ports",
       "+test=reset_net,reset_handshake",
       "+test=reset_cfg,cpl_held",
       "+test=pulses,reset_replay",
       "+test=backpressure,cpl_hold",
       "+test=errors,overlap",
-      "+test=csr",
+      "+test=csr,turn_commands",
       "+test=random +seed=7"
     ]
   },

@@ -231,6 +231,8 @@ module asity_nto_tb;
   // Receive latency bounds in core cycles: from the FIFO read, and from the net handshake
   localparam int READ_LATENCY_LIMIT = 12;
   localparam int NET_LATENCY_LIMIT = 18;
+  // from the net handshake, when the header's run ends inside the PDU's first host word
+  localparam int RUN_END_LATENCY_LIMIT = 20;
 
   u8 crc_vectors[0:143];
 
@@ -402,6 +404,13 @@ module asity_nto_tb;
     int         read_latency_skipped = 0;
     int         read_latency_min = 1 << 30;
     int         read_latency_max = -1;
+
+    // First AW at one address, and the FIFO read figure of one connection's PDU
+    bit         watch_aw_armed = 0;
+    bit [63:0]  watch_aw_addr;
+    realtime    watch_aw_edge = -1.0;
+    int         watch_read_conn = -1;
+    int         watch_read_cycles = -1;
 
     // ------------------------------------------------------------------------
     // Core clock domain
@@ -641,6 +650,10 @@ module asity_nto_tb;
         burst.aw_index = aw_presented;
         burst.stalls = stall_count;
         bursts.push_back(burst);
+        if (watch_aw_armed && host_awaddr == watch_aw_addr) begin
+          watch_aw_edge = burst.aw_edge;
+          watch_aw_armed = 0;
+        end
       end else if (host_awaddr !== aw_addr_shown || host_awlen !== aw_len_shown) begin
         fail("AW payload changed while host_awvalid waited");
       end
@@ -786,6 +799,8 @@ module asity_nto_tb;
           continue;
         end
         cycles = $rtoi((burst.aw_edge - head_read) / core_period + 0.5) + 1;
+        if (start.conn == watch_read_conn)
+          watch_read_cycles = cycles;
         read_latency_count++;
         if (cycles < read_latency_min)
           read_latency_min = cycles;
@@ -3786,6 +3801,200 @@ module asity_nto_tb;
       check_counters();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Receive rate with two commands on each connection
+
+    // Each C2HData goes on with one of its connection's two commands, picked at random, at that
+    // command's next data offset, so the connection's next PDU usually lands in the other buffer.
+    // Connection i carries commands i and count + i, both on bank i[0], and consecutive segments
+    // alternate between even and odd connections.
+    task automatic command_window(string label, int count, int pdu_min, int pdu_max, bit random_order,
+                                  inout real lowest, inout real highest);
+      int sent = 0;
+      int turn = 0;
+      int parity = 0;
+
+      for (int i = 0; i < count; i++) begin
+        open_conn(i, chance(50), chance(50));
+        for (int k = 0; k < 2; k++) begin
+          longint unsigned addr = allocate((1 << 20) + 32);
+          if (addr[4:0] == 0)
+            addr += rand_range(1, 31);
+          issue_at(i, i + k * count, addr, 1 << 20);
+        end
+      end
+      wait_capsules(20000);
+
+      // 21,000 beats keep the receive FIFO full to the end of the window
+      while (sent < 21000 * 32) begin
+        int conn;
+        if (random_order) begin
+          conn = 2 * ($urandom % (count / 2)) + parity;
+          parity = 1 - parity;
+        end else begin
+          conn = turn;
+          turn = (turn + 1) % count;
+        end
+        while (streams[conn].size() < 64)
+          append(conn, next_c2h(conn + count * rand_range(0, 1), rand_range(pdu_min, pdu_max)));
+        emit_segment(conn, 64);
+        sent += 64;
+      end
+
+      wait_cycles(40);
+      measure_ratio(label, C_RX_BEATS, C_RX_BUSY, 20000, 0.0, 0);
+      $display("%s: %0.4f beat per busy cycle", label, measured_ratio);
+      if (measured_ratio < lowest)
+        lowest = measured_ratio;
+      if (measured_ratio > highest)
+        highest = measured_ratio;
+      drain();
+
+      // the connections stop inside their last PDU, and the next window opens them again
+      for (int i = 0; i < count; i++)
+        streams[i].delete();
+    endtask
+
+    // Seven windows, each with its own seed, judged on the lowest
+    task automatic command_rate(string figure, string traffic, int count, int pdu_min, int pdu_max,
+                                bit random_order);
+      real lowest = 2.0;
+      real highest = 0.0;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      for (int window = 1; window <= 7; window++) begin
+        int window_seed = 7 * seed + window - 1;
+        void'($urandom(window_seed));
+        command_window($sformatf("receive rate of %s, window %0d (seed %0d)", traffic, window, window_seed),
+                       count, pdu_min, pdu_max, random_order, lowest, highest);
+      end
+      $display("%s: lowest %0.4f, highest %0.4f over 7 windows", figure, lowest, highest);
+      $display("FIGURE %s %0.4f", figure, lowest);
+      if (lowest < 0.9995)
+        fail($sformatf("%s %0.5f, below 0.9995", figure, lowest));
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
+    // 64-byte segments of 8,000-byte PDUs on 64 connections picked at random
+    task automatic run_turn_commands();
+      command_rate("turn_commands_rx_beats_per_cycle",
+                   "64 connections of two commands at random, segments of 64 bytes", 64, 8000, 8000, 1);
+    endtask
+
+    // 64-byte segments of 200- to 400-byte PDUs on two connections in turn
+    task automatic run_turn_pair();
+      command_rate("turn_pair_rx_beats_per_cycle", "2 connections of two commands in turn, segments of 64 bytes",
+                   2, 200, 400, 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // First burst of a PDU whose run ends inside its first host word
+
+    // Connection A's segment holds a C2HData header with 8 bytes of padding in its first beat and the
+    // PDU's first 4 to 31 data bytes in its second, at lane 0 of an aligned buffer. A 1,440-byte
+    // segment of B follows at once, and A's next segment comes 400 cycles later, so a first word
+    // that waits for that segment shows as a latency of hundreds of cycles.
+    task automatic run_first_burst();
+      int conn = 124;
+      int other = 125;
+      int lowest = 1 << 30;
+      int highest = -1;
+      int over = 0;
+      int read_lowest = 1 << 30;
+      int read_highest = -1;
+      int read_judged = 0;
+      int other_datal;
+
+      set_net_period(0.8);
+      b_delay_min = 0;
+      b_delay_max = 0;
+      open_conn(conn, 0, 0);
+      open_conn(other, chance(50), chance(50));
+      other_datal = 1440 - 24 - (model.conn_hd[other] ? 4 : 0) - (model.conn_dd[other] ? 4 : 0);
+      for (int lead = 4; lead <= 31; lead++) begin
+        issue_at(conn, 2 * lead, (allocate(432) + 31) & ~64'd31, 400);
+        issue(other, 2 * lead + 1, other_datal);
+      end
+      wait_capsules();
+      watch_read_conn = conn;
+
+      for (int lead = 4; lead <= 31; lead++) begin
+        int cid = 2 * lead;
+        int start;
+        int latency;
+
+        drain();
+        probe_armed = 1;
+        probe_time = -1.0;
+        watch_aw_addr = cmd_addr[cid];
+        watch_aw_edge = -1.0;
+        watch_aw_armed = 1;
+        watch_read_cycles = -1;
+
+        append(conn, next_c2h(cid, 400, 1, 1, 8));
+        emit_segment(conn, 32 + lead);
+        append(other, next_c2h(cid + 1, other_datal, 1, 1));
+        emit_segment(other, 1440);
+
+        start = core_cycle;
+        while (probe_time < 0 && core_cycle - start < 200)
+          @(posedge core_clk);
+        probe_armed = 0;
+        wait_cycles(400);
+        emit_segment(conn, streams[conn].size());
+        drain();
+        watch_aw_armed = 0;
+
+        if (probe_time < 0 || watch_aw_edge < 0) begin
+          fail($sformatf("first_burst with %0d data bytes in the first segment saw no write address at 0x%0h",
+                         lead, cmd_addr[cid]));
+          continue;
+        end
+        latency = int'((watch_aw_edge - probe_time) / core_period + 0.5);
+        if (latency < lowest)
+          lowest = latency;
+        if (latency > highest)
+          highest = latency;
+        if (latency > RUN_END_LATENCY_LIMIT)
+          over++;
+        if (watch_read_cycles >= 0) begin
+          read_judged++;
+          if (watch_read_cycles < read_lowest)
+            read_lowest = watch_read_cycles;
+          if (watch_read_cycles > read_highest)
+            read_highest = watch_read_cycles;
+        end
+        $display("first_burst: %0d data bytes in the first segment, first AW %0d core cycles after the net handshake%s",
+                 lead, latency, !fifo_probe_bound ? "" : (watch_read_cycles >= 0) ?
+                 $sformatf(", %0d after the FIFO read", watch_read_cycles) : ", FIFO read with contention");
+      end
+
+      $display("first_burst: %0d to %0d core cycles from the net handshake to the first AW (limit %0d)", lowest,
+               highest, RUN_END_LATENCY_LIMIT);
+      if (over > 0)
+        fail($sformatf("first burst up to %0d core cycles after the net handshake, above %0d in %0d of the 28 cases",
+                       highest, RUN_END_LATENCY_LIMIT, over));
+      if (!fifo_probe_bound)
+        $display("first_burst: latency from the FIFO read not measured, the build has no probe in the receive FIFO");
+      else begin
+        if (read_judged > 0)
+          $display("first_burst: %0d to %0d core cycles from the FIFO read to the first AW in %0d cases (limit %0d)",
+                   read_lowest, read_highest, read_judged, READ_LATENCY_LIMIT);
+        if (read_judged < 28)
+          fail($sformatf("the FIFO read latency was judged in %0d of the 28 cases, the others met contention",
+                         read_judged));
+      end
+      watch_read_conn = -1;
+
+      set_net_period(1.28);
+      drain();
+      check_counters();
+    endtask
+
   endclass
 
   nto_bench bench = new;
@@ -3942,6 +4151,9 @@ module asity_nto_tb;
       "turn_wide":   bench.run_turn_wide();
       "turn_cpl":    bench.run_turn_cpl();
       "next_fail":   bench.run_next_fail();
+      "turn_commands": bench.run_turn_commands();
+      "turn_pair":   bench.run_turn_pair();
+      "first_burst": bench.run_first_burst();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
