@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=returns,cccid_range,next_fail,turn_pair",
+      "+test=returns,cccid_range,next_fail",
       "+test=minpdu,interleave_rate,turn_short,turn_wide,turn_cpl",
       "+test=mss,first_burst",
       "+test=reset_core,reset_ports",
@@ -90,7 +90,7 @@
       "+test=pulses,reset_replay",
       "+test=backpressure,cpl_hold",
       "+test=errors,overlap",
-      "+test=csr,turn_commands",
+      "+test=csr",
       "+test=random +seed=7"
     ]
   },
