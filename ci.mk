@@ -30,9 +30,10 @@ CI_KEY_equiv := equiv_placed
 
 # The mutant check (8 jobs) starts first and runs beside all the rest. Steps joined by + run side by
 # side, and each group starts when the one before it has ended: the flow to placement (4 threads) beside
-# the latency check, then the proof beside the early checks and the reset path check with its case.
+# the latency check and the receive-rate tests, then the proof beside the early checks and the reset
+# path check with its case.
 CI_BACKGROUND := mutants
-CI_GROUPS := tools-present place+latency-check equiv+ci-early+reset-paths+reset-paths-case
+CI_GROUPS := tools-present place+latency-check+rate-runs equiv+ci-early+reset-paths+reset-paths-case
 
 # Once place has passed, later steps take the placement as made (make -o), because two makes that
 # check the flow's content stamps at once race on the stamps' .new files. Where place has failed,

@@ -23,7 +23,8 @@ SIGNOFF_SPEF_DIR = build/signoff/$(TOP)/parasitics
 signoff_spef = spef=$(SIGNOFF_SPEF_DIR)/$(1).spef; test -f $$spef -a $$spef -nt $(TREE_DEF) || spef=
 
 .PHONY: clock-report hold-report scan-sim reset-xcheck
-.PHONY: report-cases clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check latency-check-case
+.PHONY: report-cases clock-report-case hold-report-case scan-sim-case reset-xcheck-case latency-check latency-check-case \
+        rate-runs
 
 # Clock trees, one session for each corner
 
@@ -189,7 +190,7 @@ LATENCY := $(REPORTS)/latency
 LATENCY_FILES = $(RTL_FILES) $(wildcard models/*.v) $(KIT_CELLS) tb/nto_ref_model.sv tb/nto_tb_traffic.sv \
                 tb/asity_nto_tb.sv
 LATENCY_PROBE := tests/cases/nto_rx_read_probe.sv
-LATENCY_RUNS := workload mss
+LATENCY_RUNS := workload mss first_burst
 
 latency-check:
 	@mkdir -p $(LATENCY)
@@ -200,6 +201,23 @@ latency-check:
 	  grep -q "BENCH PASS" $(LATENCY)/$$run.log || status=1; \
 	  grep -q "from the FIFO read: [0-9]* C2HData judged" $(LATENCY)/$$run.log || status=1; \
 	  echo "$$run:"; grep -h -E "receive latency|latency from net|BENCH" $(LATENCY)/$$run.log; \
+	done; \
+	exit $$status
+
+# Receive-rate tests that the RTL does not pass yet, kept out of the sign-off command's twelve sets
+# because a failing set leaves its coverage and mutant checks unjudged. Each must pass and print its
+# figure.
+RATE := $(REPORTS)/rate
+RATE_RUNS := turn_commands turn_pair
+
+rate-runs:
+	@mkdir -p $(RATE)
+	@status=0; \
+	for run in $(RATE_RUNS); do \
+	  $(FOUR_STATE_SIM) asity_nto_tb $(LATENCY_FILES) +test=$$run > $(RATE)/$$run.log 2>&1 || status=1; \
+	  grep -q "BENCH PASS" $(RATE)/$$run.log || status=1; \
+	  grep -q "^FIGURE $${run}_rx_beats_per_cycle" $(RATE)/$$run.log || status=1; \
+	  echo "$$run:"; grep -h -E "rx_beats_per_cycle|BENCH" $(RATE)/$$run.log; \
 	done; \
 	exit $$status
 
