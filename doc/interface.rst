@@ -200,7 +200,8 @@ FIFO belongs to another connection. When a run of two beats or more ends inside
 a C2HData's data, its partial last host word can be held: those bytes (1 to 31,
 from the start of the word) are not written in the run, and the connection's
 next run writes them in the same W beat as its own first bytes of that word. A
-held word holds only that PDU's data, from lane 0 of its host word on. Held
+held word holds only that PDU's data, from lane 0 of its host word on, and is
+never the PDU's first host word, which is written at the end of the run. Held
 bytes are written only when the connection's stream goes on with that PDU's
 data, so a reset, a closed connection or a dropped PDU leaves them unwritten,
 and the PDU is then incomplete. A burst can therefore also end at the last full word before a held
@@ -850,7 +851,13 @@ unaligned host addresses. These cases read fewer:
   alternating banks are read at 0.67 beat per cycle;
 - with one header extractor, a beat holding two PDU starts is replayed, which
   costs about five cycles, so 24-byte CapsuleResps are read at 0.43 beat per
-  cycle (3 beats in 7 cycles).
+  cycle (3 beats in 7 cycles);
+- a host word is written twice where a run ends inside a PDU's first host
+  word, and where a command's next C2HData goes on inside the host word where
+  its last one ended but the run ends between the two PDUs. With two commands
+  on each connection this fills the W channel, so 64-byte segments read 0.98
+  beat per cycle with 200- to 400-byte C2HData on two connections, and 0.999
+  with 8,000-byte C2HData on 64 connections.
 
 .. list-table:: Receive rate with connections in turn (``RX_BEATS`` over ``RX_BUSY`` in 20,000 cycles, or 1,000 for 2 and 16 connections)
    :header-rows: 1
@@ -870,9 +877,17 @@ unaligned host addresses. These cases read fewer:
    * - 1,000- to 2,000-byte C2HData each followed by a CapsuleResp, in 1,440-byte and in 64-byte segments
      - 16
      - 1.00
+   * - 64-byte segments of 8,000-byte C2HData for two commands a connection, connections at random
+     - 64
+     - 0.9988
+   * - 64-byte segments of 200- to 400-byte C2HData for two commands a connection, in turn
+     - 2
+     - 0.9827
 
 The rates come from the testbench's ``interleave_rate``, ``turn_short``,
-``turn_wide`` and ``turn_cpl`` runs (*Asity-NTO testbench*, Runs).
+``turn_wide``, ``turn_cpl``, ``turn_commands`` and ``turn_pair`` runs
+(*Asity-NTO testbench*, Runs), the last two as the lowest of seven windows in
+the Verilator build of commit eb94007.
 
 At line rate the TCP engine delivers at most 0.735 beat per core cycle. A burst
 of minimum-size CapsuleResps keeps up with it. Runs of one beat on alternating

@@ -125,7 +125,8 @@ connection's last 31 stream bytes. They serve the bytes of a header (with its
 digest, 28 bytes at most) that a segment end has split, and the payload of a
 host word that a run left partial. A run writes its slot at its last beat
 when it has two beats or more or ends inside a header, so a run of one beat
-costs no more slot time than a read. On a change of connection the new
+costs no more slot time than a read. Runs follow the read order, so a cycle
+without a read between two beats of a connection does not end its run. On a change of connection the new
 connection's slot is read and the old one's write is parked in a write
 buffer, which drains in the next cycle that needs no read. Each record carries
 the 31 bytes before its beat to placement, with a count of those that are
@@ -314,8 +315,11 @@ follows, placement holds that word instead of writing it: its bytes are the
 last stream bytes of the connection, which the record of the connection's
 next beat brings back, and the next run writes the word whole. A 256-bit flag
 per connection says which run ended on a held word. A word is held only when
-it starts at lane 0 and the record's good bytes cover it, otherwise it is
-written as in release 1.1. Likewise a partial word at the end of a PDU's data
+it starts at lane 0, is not the PDU's first word and the record's good bytes
+cover it. Otherwise it is written at the end of the run, and the PDU's first
+word is never held, so that the first burst follows the end of the run.
+Delineation marks the segment that holds a PDU's first data byte for this.
+Likewise a partial word at the end of a PDU's data
 stays open when the command's next C2HData continues at that host address in
 the same run, so a run of n beats of payload needs n W beats. A held word
 that leaves its run with no full word of its own ends the open burst on the
@@ -415,7 +419,7 @@ transmit beats written per cycle while the transmit FIFO has room
 traffic. At line rate the net side delivers 200 Gb/s / 256 bits = 781.25
 million beats per second, which is 0.735 beat per core cycle. Receive reads
 one beat per cycle also with runs of two beats or more of many connections in
-turn, because partial host words are held between runs. It reads less in four
+turn, because partial host words are held between runs. It reads less in five
 cases:
 
 - A run of one beat writes its partial host word rather than hold it, so
@@ -433,6 +437,14 @@ cases:
   *b* beats then takes at most *b* + 1 cycles, which keeps up with the line
   while *b* / (*b* + 1) is at least 0.735, that is, for PDUs of 2.8 beats
   (89 bytes, about 64 data bytes) or more.
+- A run that ends inside a PDU's first host word writes that word, and the
+  connection's next run writes it again. So does a run that ends between two
+  PDUs of one command that meet in a host word, because the slot's 31 stream
+  bytes then end with the digest and header between the two PDUs rather than
+  with the first PDU's data, and a store of such words for 256 connections
+  would not fit the size ceiling. With two commands a connection and short
+  PDUs on few connections the W channel is then full, and 64-byte segments of
+  200- to 400-byte C2HData on two connections read 0.98 beat per cycle.
 
 The receive latency, from the FIFO read of the beat that completes a C2HData
 header to ``host_awvalid`` for its first burst, is at most 12 core cycles
