@@ -189,7 +189,7 @@ foreach supply {VDD VSS} {
 proc next_on_chain {net lockup_cells} {
   set found {}
   set nets [list $net 0]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set further {}
     foreach {net inverted} $nets {
       if {!$inverted} {
@@ -209,7 +209,7 @@ proc next_on_chain {net lockup_cells} {
           if {!$inverted && $other ne "NULL" && [$other getName] eq "scan_mode"} { lappend found $iterm }
         } elseif {[regexp {^(BUF|HB)} $cell]} {
           lappend further [[$inst findITerm Y] getNet] $inverted
-        } elseif {[regexp {^INV} $cell]} {
+        } elseif {[regexp {^(INV|CKINV)} $cell]} {
           lappend further [[$inst findITerm Y] getNet] [expr {!$inverted}]
         }
       }
