@@ -43,6 +43,7 @@ L4     1b1fc51                    GDS         -0.5      -0.5      +7.8       97 
 T2     1b1fc51, clock gates       clock tree  +3.2      0         +2.9       \         \      \           `release_1.2.rst`_
 L5     d34ecce                    GDS         +8.1      0         +5.6       79        0      23,452      `release_1.2.rst`_
 L6     d4a5e62                    GDS         +3.0      0         +7.6       73        0      25,244      `release_1.2.rst`_
+L7     eb94007                    GDS         +28.3     0         +4.2       156       0      25,273      `release_1.3.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
@@ -57,7 +58,9 @@ the hold report's. T2 is the same RTL synthesized with clock gates,
 taken to the clock tree stage and stopped (`release_1.2.rst`_). L5 is the RTL without the store
 (d34ecce) with L4's flow. L6 is the RTL that holds partial host words between the runs of connections
 in turn (d4a5e62) with the same flow, in an outline sized for its netlist, and is the layout of release 1.2
-(`release_1.2.rst`_, sign-off excerpt in ``signoff_l6.txt``); the areas of L5 and L6 are the hold report's. The records of J1 and K6
+(`release_1.2.rst`_, sign-off excerpt in ``signoff_l6.txt``); the areas of L5 and L6 are the hold report's. L7 is the
+RTL of release 1.3 (eb94007) with the same flow and is the layout of release 1.3 (`release_1.3.rst`_, sign-off excerpt in
+``signoff_l7.txt``); its area is the hold report's and its overflow the global router's last count. The records of J1 and K6
 give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
 the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
 kept. G is a placement alone, with the setup repair before the tree;
@@ -77,3 +80,4 @@ project's hold report.
 .. _eco1.rst: eco1.rst
 .. _release_1.1.rst: release_1.1.rst
 .. _release_1.2.rst: release_1.2.rst
+.. _release_1.3.rst: release_1.3.rst

@@ -1,25 +1,25 @@
 name,figure,value
 asity_nto,bench_cpl_per_cycle,0.9646
-asity_nto,bench_cycles,15138
+asity_nto,bench_cycles,15146
 asity_nto,bench_interleave_rx_beats_per_cycle,1
 asity_nto,bench_rx_beats_per_cycle,1
 asity_nto,bench_turn_cpl_rx_beats_per_cycle,1
 asity_nto,bench_turn_short_rx_beats_per_cycle,1
 asity_nto,bench_turn_wide_rx_beats_per_cycle,1
 asity_nto,bench_tx_beats_per_cycle,1
-asity_nto,cell_area_um2,25244.1
-asity_nto,core_area_um2,60424.2
-asity_nto,die_area_um2,62625.4
+asity_nto,cell_area_um2,25273.1
+asity_nto,core_area_um2,60361.2
+asity_nto,die_area_um2,62561
 asity_nto,excepted_endpoints,144
 asity_nto,exceptions,12
-asity_nto,hold_slack_ns,0.007144
+asity_nto,hold_slack_ns,0.004038
 asity_nto,max_delays_ns,0.94
 asity_nto,period_ns,0.941176
-asity_nto,power_mw,217.325
-asity_nto,setup_slack_ns,0.008287
-asity_nto,synth_cells,149760
-asity_nto,timed_endpoints,131418
-asity_nto,wire_length_um,1.33886e+06
+asity_nto,power_mw,218.952
+asity_nto,setup_slack_ns,0.038511
+asity_nto,synth_cells,149026
+asity_nto,timed_endpoints,131554
+asity_nto,wire_length_um,1.40245e+06
 asity_nto_eco1,bench_cpl_per_cycle,0.9646
 asity_nto_eco1,bench_cycles,15138
 asity_nto_eco1,bench_rx_beats_per_cycle,1
