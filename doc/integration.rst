@@ -351,11 +351,10 @@ views.
 Sign-off state
 --------------
 
-The views of release 1.3 are those of layout L7. Its record run ended
-SIGNOFF PASS with 27 checks passed, and the project's reports, the clock
-report included, all pass on it. Its release run with the sign-off
-command's release bars is ``make release`` on the release commit (tag
-``v1.3``, *Release 1.3*). Release 1.2 (L6) is signed off: its release run
+The views of release 1.3 are those of layout L7, which is signed off: its
+release run with the sign-off command's release bars, on commit d2fe189
+(tag ``v1.3``), ended SIGNOFF PASS with 29 checks passed (*Release 1.3*),
+and the project's reports, the clock report included, all pass on it. Release 1.2 (L6) is signed off: its release run
 on commit a5eb7e8 (tag ``v1.2``) ended SIGNOFF PASS with 29 checks passed
 (*Release 1.2*). Release 1.0 (K6) is signed off, as *Release 1.0* records.
 Release 1.1 (E2) is not, since the sign-off command's ``equiv`` check left

@@ -195,8 +195,13 @@ to ``replay_count_q[1]``. The worst hold path at FF in func is from
 ``net_rx_data[222]`` to a receive FIFO macro's write data, and in shift
 between two header registers of delineation through a scan input.
 
-The release run is ``make release`` on the release commit, from an empty
-build.
+The release run is ``make release SIGNOFF_JOBS=8`` on commit d2fe189 (tag
+``v1.3``) from an empty build. It rebuilt L7 from synthesis and ended
+``SIGNOFF PASS asity_nto: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the lock check passing 3 of 3 and the record
+check 23 of 23 against ``signoff.csv``, whose figures it repeated (log lines
+in ``signoff_l7.txt``). A clean-clone CI run on that commit gave 8 passed,
+0 failed, with ``rate-runs`` open.
 
 What failed or went unchecked
 -----------------------------
