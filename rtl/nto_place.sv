@@ -803,8 +803,9 @@ module nto_place #(
     end
   end
 
-  // the record in S1 belongs to another connection
-  assign s2_other_next = s1_valid_q && s1_q.conn != s2_conn_q;
+  // The next record belongs to another connection: the one in S1, or the one in S0 when S1 is
+  // empty. S1 fills only when S2 moves on, so that record still finds the held flag.
+  assign s2_other_next = s1_valid_q ? s1_q.conn != s2_conn_q : head_valid && head.conn != s2_conn_q;
 
   // The command's next C2HData goes on at the host address where this one ends, in lane 1 or in the
   // next record of the connection, so lane 0's partial last word stays open for it.
@@ -903,10 +904,10 @@ module nto_place #(
     assign slot_close[2*l] = merged_first || (s2_exact_q[l] && end_run[l]) || hold[l];
     assign slot_cccid[2*l] = s2_cccid_q[l];
 
-    // A run that stops inside the data, with the next record of another connection behind it, holds
-    // its partial last word when delineation has kept a tail for the connection's next beat whose
-    // good bytes cover the word, and the word starts at lane 0 after the PDU's first word. The next
-    // run then writes it whole.
+    // A run that stops inside the data, with the next record of another connection behind it (after
+    // an empty S1 too), holds its partial last word when delineation has kept a tail for the
+    // connection's next beat whose good bytes cover the word, and the word starts at lane 0 after
+    // the PDU's first word. The next run then writes it whole.
     assign held_bytes = last_lane[4:0] + 5'd1;
     assign hold[l] = s2_seg_ok_q[l] && end_run[l] && !s2_seg_last_q[l] && s2_other_next && s2_saved_q != 5'd0
                      && held_bytes <= s2_saved_q && rest_valid && !rest_first && rest_strobe[0];
