@@ -227,6 +227,48 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Late macro clock pins
+# A macro's buffer hangs on the leaf level of its clock's tree, beside the register nearest to it. Where
+# that register's leaf buffer sits far from the macro, the long net ends in a slow edge, and the macro's
+# pin comes late against the registers. Such a buffer takes the net one level up instead.
+estimate_parasitics -placement
+set late_limit 15.0
+set sums {}
+set counts {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    dict incr counts $name
+    dict set sums $name [expr {([dict exists $sums $name] ? [dict get $sums $name] : 0.0) + $arrival}]
+  }
+}
+set refed {}
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_buf_* [$inst getName]]} continue
+  set feed [[$inst findITerm A] getNet]
+  set driver NULL
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {$late > $late_limit} {
+    lappend refed [list $inst [[$driver findITerm A] getNet] [get_full_name $pin] $late]
+  }
+}
+foreach item $refed {
+  lassign $item inst up name late
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $up
+  puts [format "Clock tree: %s %.1f ps after its clock's register mean, fed from %s" $name $late [$up getName]]
+}
+puts "Clock tree: [llength $refed] macro clock buffers fed one level up"
+
 # Setup and hold repair
 estimate_parasitics -placement
 repair_timing_helper
