@@ -1,8 +1,8 @@
 Asity-NTO integration notes
 ===========================
 
-Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.3
-delivers it as layout L7. The DPU places two instances, one for each 200GbE
+Asity-NTO is delivered as one flat hard block, ``asity_nto``, and release 1.3.1
+delivers it as layout L9. The DPU places two instances, one for each 200GbE
 port, each with its port's TCP engine against its west edge and the host
 fabric on its east side. The block's behaviour at its ports is specified in
 the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
@@ -10,12 +10,13 @@ the *Asity-NTO interface*, and its floorplan, clocking and budgets in the
 instance. Both instances use the same views, and each has its own clock,
 reset, scan and supply pins.
 
-Figures that come from a layout name the run. The record of L7 is in
-*Release 1.3*, and those of L1 to L6 in *Release 1.2*. L7 is laid out from
-the release's RTL in an outline sized for its netlist, with every cell on a
-clock path in SLVT; every figure below is L7's, from its sign-off run and
-the project's reports on that run's parasitics. L6, the layout of release
-1.2, is named where a change is given against it. Run K6, the layout of
+Figures that come from a layout name the run. The record of L9 is in
+*Release 1.3.1*, that of L7 in *Release 1.3*, and those of L1 to L6 in
+*Release 1.2*. L9 is laid out from the release's RTL in an outline sized for
+its netlist, with every cell on a clock path in SLVT; every figure below is
+L9's, from its sign-off run and the project's reports on that run's
+parasitics. L7, the layout of release 1.3, is named where a change is given
+against it. Run K6, the layout of
 release 1.0 (*Release 1.0*), and E2, K6 with ECO 1 and the layout of
 release 1.1 (*Release 1.1*, *ECO 1*), are named only where a figure is
 theirs.
@@ -23,9 +24,9 @@ theirs.
 Pins and outline
 ----------------
 
-The die is 314.820 x 198.720 um with a core of 310.500 x 194.400 um (L7),
+The die is 313.794 x 198.180 um with a core of 309.474 x 193.860 um (L9),
 and the exact pin positions are in the LEF. Pins are at least two routing
-tracks (96 nm) apart. L7's LEF places them as follows:
+tracks (96 nm) apart. L9's LEF places them as follows:
 
 =========  =====  =====  ===============================================  ==================
 edge       layer  pins   content                                          neighbour
@@ -70,27 +71,27 @@ taken to arrive at its own port registers at that same time. The chip's tree
 must therefore clock the host fabric's port registers at the mean arrival of
 ``core_clk`` inside the block, and the TCP engine's port registers at the
 mean arrival of ``net_clk``, not at the block's clock pins. Mean arrivals
-from the pin to the registers (run L7, project clock report on sign-off's
+from the pin to the registers (run L9, project clock report on sign-off's
 parasitics, without derates):
 
 =============  ============  ============  ============  =====================
 clock          SS (ps)       TT (ps)       FF (ps)       every sink at SS (ps)
 =============  ============  ============  ============  =====================
-``core_clk``   295.2         235.4         204.3         288.1 to 309.6
-``cfg_clk``    337.6         263.4         223.8         331.0 to 338.1
-``net_clk``    213.6         166.9         142.0         207.6 to 225.6
+``core_clk``   286.4         229.8         200.6         278.7 to 297.9
+``cfg_clk``    310.4         241.5         204.3         304.3 to 311.1
+``net_clk``    215.3         167.6         142.2         208.2 to 225.2
 =============  ============  ============  ============  =====================
 
 For example, if the spine's edge reaches the ``core_clk`` pin at time t at
-SS, the host fabric's port registers should see it at t + 295 ps. The
-``core_clk`` port registers lie within 12.7 ps of their mean at SS (10.1 ps
-at TT, 9.5 ps at FF), and the ``cfg_clk`` ones within 0.7 ps. The
-``net_clk`` port registers lie within 13.7 ps at SS (11.6 ps at TT,
-10.1 ps at FF), inside the 30 ps that the *Asity-NTO plan* allows; the
+SS, the host fabric's port registers should see it at t + 286 ps. The
+``core_clk`` port registers lie within 11.5 ps of their mean at SS (10.8 ps
+at TT, 10.3 ps at FF), and the ``cfg_clk`` ones within 0.9 ps. The
+``net_clk`` port registers lie within 13.3 ps at SS (10.4 ps at TT,
+8.8 ps at FF), inside the 30 ps that the *Asity-NTO plan* allows; the
 farthest is the write clock of a receive FIFO macro
-(``u_rx_fifo/g_bank[1]``). The block's own timing includes that spread.
-Under the ``func`` constraints, port budgets included, L7's worst slack at
-SS is +38.5 ps for setup and +25.8 ps for hold (the header of the hand-off
+(``u_rx_fifo/g_bank[3]``). The block's own timing includes that spread.
+Under the ``func`` constraints, port budgets included, L9's worst slack at
+SS is +34.3 ps for setup and +25.9 ps for hold (the header of the hand-off
 SDC).
 The Liberty views carry the insertion delay in their arcs, so
 chip-level timing with them shows how far the chip's trees are from this
@@ -116,7 +117,7 @@ change before it. The budgets assume that each input is driven by a
 BUFx4_ASAP7_75t_R and that each output drives 10 fF.
 
 The hand-off SDCs give these budgets as plain numbers against the clock edge
-at the pin. The clock arrival of L7 at SS, at the register nearest each
+at the pin. The clock arrival of L9 at SS, at the register nearest each
 clock's mean, is added to each input delay and taken off each output delay.
 The ``cfg_clk`` delays count from that clock's own insertion at its divider
 mux, as STA counts a generated clock's delays. The first lines of each SDC
@@ -199,14 +200,14 @@ The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are
 tied low, ``scan_clk`` is held low, and ``scan_out`` is constant low. In
 ``shift`` both are high, every scan register runs on ``scan_clk``, and
 ``scan_in[i]`` feeds chain ``i``, which ends on ``scan_out[i]``. The 16
-chains are 1,982 registers each (L7, scan shift simulation). Every chain
+chains are 1,982 registers each (L9, scan shift simulation). Every chain
 inverts its data an even number of times, so a pattern shifted in comes out
 unchanged after as many ``scan_clk`` cycles as the chain length.
 
 The ``cfg_clk`` divider register sits on ``core_clk`` ahead of the clock
 muxes, so in shift the tester must drive ``core_clk`` with the scan clock or
 hold it still. Shift timing assumes the same clock on both pins. Only shift
-is timed, and the block has no timed capture mode. In L7, 107 registers are
+is timed, and the block has no timed capture mode. In L9, 107 registers are
 not in any chain (the synchronizers, the divider and 28 sideband
 registers of the receive FIFO), and the shift test lists them.
 
@@ -214,14 +215,14 @@ Power
 -----
 
 The supply pins, ``VDD`` and ``VSS``, are the block's M9 straps: 29 of each
-in L7, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
+in L9, 1.6 um wide, alternating at a pitch of 10.8 um and running north to
 south over the whole core. The chip's grid must join every strap along its length.
 
-At the workload of the testbench, the block draws 219.0 mW at TT (run L7,
-sign-off's power, with the macros at their stated power), about 310 mA at
+At the workload of the testbench, the block draws 218.3 mW at TT (run L9,
+sign-off's power, with the macros at their stated power), about 312 mA at
 0.7 V, and each instance draws its own. With ideal supplies at its M9 pins,
-its own static drop is 1.71% on VDD and 1.41% on VSS (12.0 and 9.9 mV, run
-L7), against the 2% that the *Asity-NTO plan*
+its own static drop is 1.48% on VDD and 1.93% on VSS (10.4 and 13.5 mV, run
+L9), against the 2% that the *Asity-NTO plan*
 allows it. The drop of the chip's grid up to those pins adds to the
 block's, so the chip's share of the chip-level limit must leave room for
 the block's 2%.
@@ -229,10 +230,11 @@ the block's 2%.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database of release 1.3,
-layout L7, into ``build/handoff``. Each timing view is written in a session
+``make handoff`` builds the views from the routed database of release 1.3.1,
+layout L9, into ``build/handoff``. Each timing view is written in a session
 of its own corner, on sign-off's parasitics of the same layout. The views of
-K6, E2 and L6 are built at tags ``v1.0``, ``v1.1`` and ``v1.2``.
+K6, E2, L6 and L7 are built at tags ``v1.0``, ``v1.1``, ``v1.2`` and
+``v1.3``.
 
 =============  ==============================================================
 view           content
@@ -260,7 +262,7 @@ The views leave out:
 - OCV on the outputs and uncertainty on the inputs. The models' setup and
   hold arcs carry the block's OCV derates but no clock uncertainty, and the
   clock-to-output arcs carry no derates (README, Liberty against the block,
-  run L7). The chip must not derate the block's checks again, must cover
+  run L9). The chip must not derate the block's checks again, must cover
   the clock-to-output arcs with its own cell derates, and must apply clock
   uncertainty at the block's pins of at least the block's own (28.24 ps
   setup on ``core_clk``, 56.47 ps on ``cfg_clk``, 38.4 ps on ``net_clk``,
@@ -275,6 +277,33 @@ The views leave out:
 - Exact macro timing. The 13 SRAM macros have typical views only, so every
   figure that passes through them is an estimate at SS and FF.
 - The TT and FF port delays. The SDCs hold the arrivals of SS.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is layout L9, laid out afresh from RTL with one more repair of
+receive and a change to the clock tree. The chip sees these changes against
+release 1.3:
+
+- The die is 313.794 x 198.180 um, against 314.820 x 198.720 um for L7.
+  Every pin keeps its edge, layer and direction, and the clock pins and
+  ``core_rst_n`` stay where the table above gives them, but the pin placer
+  has placed the others again, so L9's LEF replaces L7's pin for pin.
+- The clock trees are new. The mean ``core_clk`` arrival is 8.8, 5.6 and
+  3.7 ps earlier than L7's at SS, TT and FF, ``cfg_clk``'s 27.2, 21.9 and
+  19.5 ps earlier, and ``net_clk``'s 1.7, 0.7 and 0.2 ps later, so the chip
+  must clock the neighbours' port registers to the new arrivals (see
+  `Clocks`_). Six FIFO banks take their clock from one level higher in the
+  ``net_clk`` tree than before, so that they stay within the 30 ps of the
+  port registers' mean.
+- A run that ends inside a C2HData's data holds its partial last host word
+  also where the block found the next beat of another connection behind a
+  pause of its own, so fewer host words are written twice. The held-word
+  rules of the interface are unchanged.
+
+The Liberty models have the same 1,880 ports as release 1.3's, and every
+value in them is L9's, so the chip must time the block again with the new
+views.
 
 Release 1.3
 -----------
@@ -351,10 +380,13 @@ views.
 Sign-off state
 --------------
 
-The views of release 1.3 are those of layout L7, which is signed off: its
-release run with the sign-off command's release bars, on commit d2fe189
-(tag ``v1.3``), ended SIGNOFF PASS with 29 checks passed (*Release 1.3*),
-and the project's reports, the clock report included, all pass on it. Release 1.2 (L6) is signed off: its release run
+The views of release 1.3.1 are those of layout L9. Its record run ended
+SIGNOFF PASS with 28 checks passed and the record check not applicable
+(*Release 1.3.1*), and the project's reports, the clock report included,
+all pass on it. The release run with the sign-off command's release bars had
+not been made when these notes were written. Release 1.3 (L7) is signed off:
+its release run on commit d2fe189 (tag ``v1.3``) ended SIGNOFF PASS with 29
+checks passed (*Release 1.3*). Release 1.2 (L6) is signed off: its release run
 on commit a5eb7e8 (tag ``v1.2``) ended SIGNOFF PASS with 29 checks passed
 (*Release 1.2*). Release 1.0 (K6) is signed off, as *Release 1.0* records.
 Release 1.1 (E2) is not, since the sign-off command's ``equiv`` check left

@@ -855,7 +855,7 @@ unaligned host addresses. These cases read fewer:
 - a host word is written twice where a run ends inside a PDU's first host
   word, and where a command's next C2HData goes on inside the host word where
   its last one ended but the run ends between the two PDUs. With two commands
-  on each connection this fills the W channel, so 64-byte segments read 0.98
+  on each connection this fills the W channel, so 64-byte segments read 0.99
   beat per cycle with 200- to 400-byte C2HData on two connections, and 0.999
   with 8,000-byte C2HData on 64 connections.
 
@@ -879,15 +879,15 @@ unaligned host addresses. These cases read fewer:
      - 1.00
    * - 64-byte segments of 8,000-byte C2HData for two commands a connection, connections at random
      - 64
-     - 0.9988
+     - 0.9989
    * - 64-byte segments of 200- to 400-byte C2HData for two commands a connection, in turn
      - 2
-     - 0.9827
+     - 0.9866
 
 The rates come from the testbench's ``interleave_rate``, ``turn_short``,
 ``turn_wide``, ``turn_cpl``, ``turn_commands`` and ``turn_pair`` runs
 (*Asity-NTO testbench*, Runs), the last two as the lowest of seven windows in
-the Verilator build of commit eb94007.
+the Verilator build of commit bc1b54c.
 
 At line rate the TCP engine delivers at most 0.735 beat per core cycle. A burst
 of minimum-size CapsuleResps keeps up with it. Runs of one beat on alternating

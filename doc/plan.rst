@@ -311,7 +311,8 @@ from the receive FIFO and no burst waits for data behind another connection.
 A burst ends at a change of connection, at the end of the PDU's data, at four
 beats and at a 128-byte address boundary. Where a connection's run stops in the
 middle of its PDU with a partial last word and another connection's record
-follows, placement holds that word instead of writing it: its bytes are the
+follows (in S1, or in S0 when S1 is empty), placement holds that word instead
+of writing it: its bytes are the
 last stream bytes of the connection, which the record of the connection's
 next beat brings back, and the next run writes the word whole. A 256-bit flag
 per connection says which run ended on a held word. A word is held only when
@@ -646,7 +647,11 @@ cell on a clock path then takes its SLVT twin, which leaves the latest
 ``core_clk`` sink about 35 ps inside the cap at SS; the clock wires are estimated with the RC of M5 and M6, which the platform
 otherwise overestimates. The macros' clock pins are taken off before the tree
 is built and hung on the register tree afterwards, so that they are clocked
-with the flops that launch into them.
+with the flops that launch into them. Each pin gets a buffer of its own, fed
+from the net that feeds the leaf buffer of its nearest register. A FIFO bank
+far from the registers of its clock would then sit at the end of a long net
+with a slow edge, so a pin that comes more than 15 ps after its clock's
+register mean takes its buffer's clock from one level up.
 
 ========================  ================================================
 item                      budget at SS

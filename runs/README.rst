@@ -44,6 +44,8 @@ T2     1b1fc51, clock gates       clock tree  +3.2      0         +2.9       \  
 L5     d34ecce                    GDS         +8.1      0         +5.6       79        0      23,452      `release_1.2.rst`_
 L6     d4a5e62                    GDS         +3.0      0         +7.6       73        0      25,244      `release_1.2.rst`_
 L7     eb94007                    GDS         +28.3     0         +4.2       156       0      25,273      `release_1.3.rst`_
+L8     bc1b54c                    GDS         +14.1     0         +8.6       32        0      25,148      `release_1.3.1.rst`_
+L9     bc1b54c, flow f677c65      GDS         +25.7     0         +7.3       45        0      24,924      `release_1.3.1.rst`_
 =====  =========================  ==========  ========  ========  =========  ========  =====  ==========  ======================
 
 B2 was the first database handed to sign-off (`signoff_b2.rst`_), and I3 (flow of 64dd4a1) the
@@ -60,7 +62,10 @@ taken to the clock tree stage and stopped (`release_1.2.rst`_). L5 is the RTL wi
 in turn (d4a5e62) with the same flow, in an outline sized for its netlist, and is the layout of release 1.2
 (`release_1.2.rst`_, sign-off excerpt in ``signoff_l6.txt``); the areas of L5 and L6 are the hold report's. L7 is the
 RTL of release 1.3 (eb94007) with the same flow and is the layout of release 1.3 (`release_1.3.rst`_, sign-off excerpt in
-``signoff_l7.txt``); its area is the hold report's and its overflow the global router's last count. The records of J1 and K6
+``signoff_l7.txt``); its area is the hold report's and its overflow the global router's last count. L8 is the
+RTL of release 1.3.1 (bc1b54c) with that flow, whose project clock report missed the ``net_clk`` port register
+limit, and L9 the same RTL with the clock tree change of f677c65, the layout of release 1.3.1 (`release_1.3.1.rst`_,
+sign-off excerpt in ``signoff_l9.txt``); their areas are the hold report's. The records of J1 and K6
 give the worst setup path at SS and hold path at FF of each mode (``scripts/signoff_paths.py``) and
 the ``core_clk`` insertion by segment. Those of B2 and I3 don't, since their sign-off reports were not
 kept. G is a placement alone, with the setup repair before the tree;
@@ -81,3 +86,4 @@ project's hold report.
 .. _release_1.1.rst: release_1.1.rst
 .. _release_1.2.rst: release_1.2.rst
 .. _release_1.3.rst: release_1.3.rst
+.. _release_1.3.1.rst: release_1.3.1.rst

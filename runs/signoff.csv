@@ -1,25 +1,25 @@
 name,figure,value
 asity_nto,bench_cpl_per_cycle,0.9646
-asity_nto,bench_cycles,15146
+asity_nto,bench_cycles,15132
 asity_nto,bench_interleave_rx_beats_per_cycle,1
 asity_nto,bench_rx_beats_per_cycle,1
 asity_nto,bench_turn_cpl_rx_beats_per_cycle,1
 asity_nto,bench_turn_short_rx_beats_per_cycle,1
 asity_nto,bench_turn_wide_rx_beats_per_cycle,1
 asity_nto,bench_tx_beats_per_cycle,1
-asity_nto,cell_area_um2,25273.1
-asity_nto,core_area_um2,60361.2
-asity_nto,die_area_um2,62561
+asity_nto,cell_area_um2,24923.5
+asity_nto,core_area_um2,59994.6
+asity_nto,die_area_um2,62187.7
 asity_nto,excepted_endpoints,144
 asity_nto,exceptions,12
-asity_nto,hold_slack_ns,0.004038
+asity_nto,hold_slack_ns,0.006579
 asity_nto,max_delays_ns,0.94
 asity_nto,period_ns,0.941176
-asity_nto,power_mw,218.952
-asity_nto,setup_slack_ns,0.038511
-asity_nto,synth_cells,149026
+asity_nto,power_mw,218.314
+asity_nto,setup_slack_ns,0.034254
+asity_nto,synth_cells,147804
 asity_nto,timed_endpoints,131554
-asity_nto,wire_length_um,1.40245e+06
+asity_nto,wire_length_um,1.34155e+06
 asity_nto_eco1,bench_cpl_per_cycle,0.9646
 asity_nto_eco1,bench_cycles,15138
 asity_nto_eco1,bench_rx_beats_per_cycle,1
