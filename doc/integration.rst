@@ -380,11 +380,11 @@ views.
 Sign-off state
 --------------
 
-The views of release 1.3.1 are those of layout L9. Its record run ended
-SIGNOFF PASS with 28 checks passed and the record check not applicable
-(*Release 1.3.1*), and the project's reports, the clock report included,
-all pass on it. The release run with the sign-off command's release bars had
-not been made when these notes were written. Release 1.3 (L7) is signed off:
+The views of release 1.3.1 are those of layout L9, which is signed off: its
+release run with the sign-off command's release bars, on commit a5f435b
+(tag ``v1.3.1``), ended SIGNOFF PASS with 29 checks passed (*Release
+1.3.1*), and the project's reports, the clock report included, all pass on
+it. Release 1.3 (L7) is signed off:
 its release run on commit d2fe189 (tag ``v1.3``) ended SIGNOFF PASS with 29
 checks passed (*Release 1.3*). Release 1.2 (L6) is signed off: its release run
 on commit a5eb7e8 (tag ``v1.2``) ended SIGNOFF PASS with 29 checks passed

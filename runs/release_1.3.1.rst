@@ -217,6 +217,13 @@ The drop on VSS, 1.93% against the limit of 2%, is worst at the port buffer
 of ``net_rx_data[190]`` at the west edge (2.5, 35.1 um), which the ECO
 stage added after its hold repair.
 
+The release run is ``make release SIGNOFF_JOBS=8`` on commit a5f435b (tag
+``v1.3.1``) with every stage up to date. It ended ``SIGNOFF PASS asity_nto:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+the lock check passing 3 of 3 and the record check 23 of 23 against
+``signoff.csv`` (log lines in ``signoff_l9.txt``). A clean-clone CI run on
+that commit gave 8 passed, 0 failed, with ``rate-runs`` open.
+
 What failed or went unchecked
 -----------------------------
 
